@@ -1,0 +1,321 @@
+Tuff-FPS interface specification
+================================
+
+This document gives what is seen at the ports and registers of
+``tuff_fps``, fully enough to verify the block from it. How the block does
+it is in the specification (doc/specification.rst).
+
+Ports
+-----
+
+============================ ===== ======== ===========================================================
+Port                         Dir   Clock    Function
+============================ ===== ======== ===========================================================
+``rx_clkN`` (N = 0 to 3)     in             recovered clock of lane N, 781.25 MHz +/- 100 ppm
+``rxN_rst_n``                in    async    reset of lane N's rx domain, active low
+``rxN_data[131:0]``          in    rx_clkN  two 66b blocks per cycle, the earlier in [65:0]
+``rxN_status[3:0]``          in    rx_clkN  [0] block lock, [1] high BER, [2] local fault, [3] remote fault
+``core_clk``                 in             core clock, 1.0625 GHz
+``core_rst_n``               in    async    reset of the core domain, active low
+``dmxM_data[131:0]`` (M=0,1) out   core_clk two blocks of output lane M, the earlier in [65:0]
+``dmxM_valid``               out   core_clk both blocks of ``dmxM_data`` are valid
+``dmxM_frame[1:0]``          out   core_clk bit k marks block k as the first overhead block of a frame
+``hclk``                     in             AHB clock, 400 MHz
+``hresetn``                  in    hclk     AHB reset, active low, released on an ``hclk`` edge
+``hsel``, ``haddr[11:0]``,   in    hclk     AHB-Lite address phase
+``htrans[1:0]``, ``hwrite``,
+``hsize[2:0]``, ``hready``
+``hwdata[31:0]``             in    hclk     AHB-Lite write data
+``hrdata[31:0]``             out   hclk     AHB-Lite read data
+``hreadyout``, ``hresp``     out   hclk     AHB-Lite transfer response
+``irq``                      out   hclk     interrupt, active high, level
+``scan_en``                  in             scan shift enable (0 in functional mode)
+``test_mode``                in             test mode: reset synchronizers bypassed (0 in functional mode)
+``scan_in[15:0]``            in    scan_clk scan chain inputs
+``scan_out[15:0]``           out   scan_clk scan chain outputs (0 before chains are stitched)
+============================ ===== ======== ===========================================================
+
+Lanes 0 and 1 are PHYs A and B of the working group, lanes 2 and 3 PHYs A
+and B of the protection group. ``dmx0`` carries PHY A (lane 0 or 2) and
+``dmx1`` PHY B (lane 1 or 3) of the selected group.
+
+Blocks
+------
+
+A block is 66 bits: sync header in [1:0], payload in [65:2]. Payload bit
+*i* is block bit *i* + 2. A header of 01 is a data block and 10 a control
+block. A block with header 00 or 11 is counted as a header error and is
+passed on unchanged. The block carries every block it receives, overhead
+blocks included, to the output; it never changes a block.
+
+Overhead format
+---------------
+
+Every 20,461st block of a lane is an overhead block, and eight overhead
+blocks make an overhead frame of 163,688 blocks (104.8 us at the line
+rate). Thirty-two frames make a multiframe. Every overhead block is a
+control block (header 10) with these payload fields.
+
+================= ========== ===========================================================
+Payload bits      Block      Field
+================= ========== ===========================================================
+[7:0]             all        0x4B, the ordered-set block type
+[10:8]            all        frame index, 0 to 7, position of this overhead block in its frame
+[11]              all        OMF: 0 in frames 0 to 15 of a multiframe, 1 in frames 16 to 31
+[35:32]           all        0x5, the O code
+[31:12]           index 0    FlexE group number
+[19:12]           index 1    PHY number
+[63:48]           index 1    frame sequence number
+[63:48]           index 2    CRC-16 of the frame
+other             all        reserved, sent as 0, not checked
+================= ========== ===========================================================
+
+An overhead block is recognised by its header, type and O code. The
+overhead block with index 0 is the frame start. The CRC-16 uses the
+polynomial x^16 + x^15 + x^2 + 1, an initial value of 0 and no final
+inversion. It runs over 176 bits: payload bits 0 to 63 of block 0, then
+bits 0 to 63 of block 1, then bits 0 to 47 of block 2, one bit per step,
+each shifted in as ``c = {c[14:0], 1'b0} ^ ((c[15] ^ d) ? 16'h8005 : 0)``.
+The result is sent with its bit 15 in payload bit 63 of block 2.
+
+The sequence number increments by one, modulo 65,536, from each frame to
+the next. The far end writes the same number into the frames that it
+bridges onto both groups.
+
+Lane behaviour
+--------------
+
+A lane gains overhead lock when it sees two overhead blocks 20,461 blocks
+apart whose frame indices follow each other (7 is followed by 0). It
+loses lock after three expected overhead positions in a row without an
+overhead block of the expected index. Frame lock equals overhead lock.
+Multiframe lock is gained when OMF changes and then changes again 16
+frames later, and is lost with frame lock or when OMF changes at another
+frame.
+
+The first frame that passes its CRC after frame lock gives the lane its
+sequence number; from then on the lane predicts the number of each new
+frame as the previous one plus one, whether or not the previous CRC
+passed. A frame that passes its CRC with another number is counted as a
+sequence error and takes the lane out of service; the prediction is
+reloaded from it. A failed CRC is counted and changes nothing else. A
+frame that passes its CRC with a group number other than the configured
+one for the lane's group, or a PHY number other than the lane's
+configured one, is counted as an ID mismatch and keeps the lane out of
+service until a frame passes its CRC with matching numbers.
+
+A lane is in service only when all of these hold: its rx domain is out of
+reset, its latest status has block lock and no local fault, its elastic
+buffer has neither stopped (no write for 8 core cycles) nor overflowed,
+it has frame lock and a sequence number, and its numbers match. High BER
+is a signal degrade. Remote fault is reported only.
+
+Alignment and output
+--------------------
+
+The lanes in service are read in lockstep: the two blocks that leave the
+block in one cycle on ``dmx0`` and ``dmx1`` are the blocks that follow the
+same frame start by the same count in each lane. A group is joined when
+both its lanes are in service.
+
+* With no group joined, the groups whose lanes are eligible start
+  together at the first frame start whose sequence number all their lanes
+  hold.
+* A group that becomes eligible while the other runs joins at the next
+  frame start of the running group. The running group's output may pause
+  (``dmxM_valid`` low) for up to the skew between the groups, and never
+  skips or repeats a block.
+* A group leaves at once when one of its lanes leaves service, when its
+  lanes disagree on where a frame starts, or when it is given a capacity
+  alarm.
+* The lanes cover skew up to 650 ns between the earliest and the latest
+  lane at +100 ppm (1,015.7 blocks) with no alarm. Beyond the covered skew
+  (about 670 ns at ``EB_DEPTH`` = 8) a capacity alarm goes to the joining
+  group if there is one, and otherwise to the group of the lane that
+  holds the fewest blocks.
+
+``dmxM_valid`` is high in each cycle in which the selected group advances,
+and carries its lane's two blocks. The frame start of every released frame
+lands in block 0 of its cycle, so ``dmxM_frame[0]`` marks it and
+``dmxM_frame[1]`` stays low while the lanes are aligned. The latency from
+a lane's input to its output is not fixed; it follows the latest lane.
+At the line rate the output runs at 1.5625 G blocks/s with
+``dmxM_valid`` high in about three cycles of four. With every rx clock at
+the core period, each output lane carries two blocks in every core cycle.
+
+Protection switching
+--------------------
+
+Requests, highest first.
+
+=== =============================== ======================================
+#   Request                         Selects
+=== =============================== ======================================
+1   Lockout of protection (LO)      working
+2   Signal fail on protection       working
+3   Forced switch (FS)              protection
+4   Signal fail on working          protection
+5   Signal degrade on one group     the other group (both: no change)
+6   Manual switch to protection     protection
+6   Manual switch to working        working
+7   Wait to restore                 protection
+8   No request                      working when revertive, else no change
+=== =============================== ======================================
+
+Signal fail of a group means that the group is not joined. Signal degrade
+means high BER on either of its lanes, while ``SD_ENABLE`` is set. A new
+signal fail or degrade counts only once it has lasted the hold-off time;
+one that clears counts as cleared at once. In revertive mode the selector
+waits the wait-to-restore time after the working group's signal fail or
+degrade clears before it returns from protection to working; a higher
+request ends the wait. The selection never moves to a group that is not
+joined; a selected group that fails stays selected, with valid low, until
+a switch is allowed. Both output lanes change group in the same cycle,
+and a switch between two joined groups loses, repeats and reorders no
+block. At reset the working group is selected.
+
+Commands are standing: the value in ``COMMAND`` stays in force until it
+is overwritten. A manual switch that a higher request overrides applies
+again when that request clears.
+
+Registers
+---------
+
+All registers are 32 bits wide, at word addresses. Only word transfers
+(``hsize`` = 2) are supported. Reserved bits read as 0 and ignore writes.
+
+======= ============== ==== ==== ==============================================================
+Offset  Name           Side Type Fields
+======= ============== ==== ==== ==============================================================
+0x000   ID             hclk RO   0x4650_5301
+0x004   CONTROL        hclk RW   [0] REVERTIVE (reset 1), [1] SD_ENABLE (reset 1)
+0x008   COMMAND        hclk RW   [2:0] 0 none, 1 LO, 2 FS, 3 MS to protection, 4 MS to working;
+                                 5 to 7 act as none (reset 0)
+0x00C   HOLDOFF        hclk RW   [15:0] hold-off time in ticks (reset 0)
+0x010   WTR            hclk RW   [23:0] wait-to-restore time in ticks (reset 300,000)
+0x014   TICK           hclk RW   [23:0] core cycles per tick minus 1 (reset 1,062,499: 1 ms)
+0x018   GROUP_W        hclk RW   [19:0] expected group number of the working group (reset 0)
+0x01C   GROUP_P        hclk RW   [19:0] expected group number of the protection group (reset 0)
+0x020   PHY_MAP        hclk RW   [8N+7:8N] expected PHY number of lane N (reset 0x0201_0201)
+0x024   INT_STATUS     hclk W1C  [0] selection changed, [1] working signal fail changed,
+                                 [2] protection signal fail changed, [3] capacity alarm,
+                                 [4] lane error count changed
+0x028   INT_MASK       hclk RW   enables of INT_STATUS bits (reset 0)
+0x02C   SYNC_STATUS    hclk RO   [0] configuration transfer pending, [1] core domain in reset
+0x040   STATUS         core RO   [0] selected group (1 protection), [1] working joined,
+                                 [2] protection joined, [3] SF working, [4] SF protection,
+                                 [5] SD working, [6] SD protection, [10:8] request in force
+                                 (the row number of the request table, 0 for none),
+                                 [11] hold-off running, [12] WTR running
+0x044   LANE_STATUS    core RO   [8N+7:8N] lane N: [0] block lock, [1] high BER, [2] local fault,
+                                 [3] remote fault, [4] frame lock, [5] multiframe lock,
+                                 [6] numbered, [7] in service
+0x048   SKEW           core RO   [10:0] current skew in blocks between the lanes in service,
+                                 [26:16] largest since core reset
+0x04C   SWITCHES       core RO   number of selection changes
+0x050   ALARMS         core RO   [15:0] capacity alarms of working, [31:16] of protection
+0x080 + HDR_ERRORS     core RO   lane N: blocks with a bad header (N = 0 to 3, at 0x80 + 0x20 N)
+  0x20N
+0x084 + CRC_ERRORS     core RO   lane N: overhead frames failing the CRC
+  0x20N
+0x088 + SEQ_ERRORS     core RO   lane N: checked sequence numbers that differ from the prediction
+  0x20N
+0x08C + LOCK_LOSSES    core RO   lane N: losses of frame lock
+  0x20N
+0x090 + PARITY_ERRORS  core RO   lane N: delay-line parity errors
+  0x20N
+0x094 + ID_ERRORS      core RO   lane N: group or PHY number mismatches
+  0x20N
+======= ============== ==== ==== ==============================================================
+
+Counters are 32 bits and wrap around; core reset clears them. Status and
+counters are snapshots that the core sends continuously; a snapshot is at
+most 100 ns old when read. Configuration registers take effect in the
+core within 30 ns of the write's data phase.
+
+``irq`` is high while any bit of ``INT_STATUS & INT_MASK`` is set.
+``INT_STATUS`` bits are set by the hclk side when it sees the snapshot
+change as named.
+
+AHB-Lite transfers
+------------------
+
+The slave is selected by ``hsel`` with ``htrans`` NONSEQ or SEQ while
+``hready`` is high. A read or write takes one data-phase cycle with
+``hreadyout`` high and ``hresp`` OKAY. These complete with an ERROR
+response, in two cycles (``hreadyout`` low then high, ``hresp`` high in
+both):
+
+* an address outside the table above,
+* ``hsize`` other than 2,
+* a write to a read-only register,
+* any access to a register of the core side while the core domain is in
+  reset (``SYNC_STATUS[1]``).
+
+A write that takes ERROR changes nothing. IDLE and BUSY transfers get a
+zero-wait OKAY response.
+
+Where two requests meet
+-----------------------
+
+========================================== ===================================================
+Case                                       Outcome
+========================================== ===================================================
+AHB write to a configuration register      the register takes the new value; the transfer in
+while a transfer to the core is in flight  flight finishes with the old bundle and the next
+                                           transfer carries the new one
+Two writes to configuration registers in   the core receives one bundle with both, or two
+quick succession                           bundles in write order; it never sees the older
+                                           value after the newer
+W1C write to INT_STATUS in the cycle that  the bit stays set (the new event wins)
+sets the same bit
+Lane leaving service and a switch in the   the leave is seen first: the selector never switches
+same cycle                                 to a group leaving service in that cycle
+Frame start of a joining group and the     the join takes effect at the next frame start of the
+running lanes leaving service              lanes that remain; no block of the group is skipped
+Two groups eligible in the same cycle      they start together at one sequence number
+with no group joined
+Capacity alarm on both groups' lanes       one alarm, given by the rule above; the other
+                                           group continues
+Counter increment and snapshot load in     the snapshot holds the value before or after the
+the same cycle                             increment; the next snapshot has it
+========================================== ===================================================
+
+Resets
+------
+
+=============== ====================================================== ===========
+Reset           What a reset of this domain alone does                 Minimum
+=============== ====================================================== ===========
+``rxN_rst_n``   Lane N leaves service at once (its group fails), both  20 ns
+                ends of its elastic buffer restart together, its
+                monitor loses lock. The other lanes and any running
+                group carry on. Lane N rejoins at a common sequence
+                number once it has frame lock and a number again.
+``core_rst_n``  All core state returns to reset: no group joined,      20 ns
+                working selected, outputs invalid, counters zero. The
+                rx sides of the elastic buffers and the core side of
+                the handshakes restart with it. The register file
+                keeps its values and sends the whole configuration
+                and command to the core when the reset ends. AHB
+                accesses to core-side registers get ERROR until the
+                core is out of reset.
+``hresetn``     The register file returns to its reset values, the     4 hclk
+                interrupt clears, and the handshakes restart. The       cycles
+                core keeps running, and takes the reset values of the
+                configuration and command as soon as they are sent
+                after the reset. A running switch state therefore
+                sees the command return to none and the timers to
+                their defaults, which may move traffic: after
+                ``hresetn`` software must write the configuration
+                again. The first transfer after ``hresetn`` rises is
+                taken.
+=============== ====================================================== ===========
+
+A reset shorter than its minimum may leave a crossing half reset and is
+not supported. ``rxN_rst_n`` and ``core_rst_n`` may assert and release at
+any time relative to any clock. The output ports are low while the core
+domain is in reset. No port takes a transfer while the logic behind it is
+in reset: ``hreadyout`` stays high and ``hresp`` OKAY during ``hresetn``
+(AMBA), and the lane inputs are ignored while their rx domain is in
+reset.

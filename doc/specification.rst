@@ -1,0 +1,415 @@
+Tuff-FPS specification
+======================
+
+Tuff-FPS is the FlexE group protection switch of the router line-card
+chip. It receives a working group and a protection group of two
+100GBASE-R PHYs each, on four recovered clocks, and delivers one group to
+the FlexE demux on the core clock. The far end bridges the same traffic
+onto both groups, so the block aligns all four lanes block for block and
+switches between groups on a block boundary without losing, repeating or
+reordering a block. The chip carries four instances, one per protected
+2x100G group.
+
+Ports, registers, the overhead format and reset behaviour, as seen from
+outside, are in the interface specification (doc/interface.rst). This
+document describes how the block works inside, its clocks, its floorplan
+and its budgets.
+
+Names
+-----
+
+================================ ===========================================
+Item                             Name
+================================ ===========================================
+Top module and level             ``tuff_fps``
+Functional clocks                ``rx_clk0`` to ``rx_clk3``, ``core_clk``, ``hclk``
+Scan clock                       ``scan_clk``, one SDC clock on all six clock ports
+Modes                            ``func`` (scan_en = 0, test_mode = 0), ``shift`` (scan_en = 1, test_mode = 1)
+Resets (active low)              ``rx0_rst_n`` to ``rx3_rst_n``, ``core_rst_n``, ``hresetn``
+Sizing parameter                 ``EB_DEPTH``, entries of each elastic buffer (6 to 12)
+================================ ===========================================
+
+Lanes 0 and 1 are PHYs A and B of the working group, lanes 2 and 3 PHYs A
+and B of the protection group. Output lane 0 (``dmx0``) carries PHY A of
+the selected group, output lane 1 (``dmx1``) carries PHY B.
+
+Data flow
+---------
+
+Each lane runs through the same chain of units. Only the aligner, the
+selector and the register block are shared.
+
+========================= ============ ==========================================================
+Unit (module)             Clock        Function
+========================= ============ ==========================================================
+Lane front end            rx_clkN      input register, sync-header check, one elastic-buffer
+(``fps_lane_rx``)                      write per cycle
+Elastic buffer            rx_clkN,     dual-clock flop FIFO of ``EB_DEPTH`` entries, cyclic Gray
+(``fps_eb``)              core_clk     pointers, gated entry banks, lane-dead and near-full flags
+Overhead monitor          core_clk     overhead lock, frame and multiframe lock, CRC-16, group and
+(``fps_oh_monitor``)                   PHY checks, predicted sequence number, frame-start tags
+Delay line                core_clk     gather into words, three SRAMs, frame-start register,
+(``fps_delay_line``)                   read buffer, unpack of two blocks from any offset
+Aligner (``fps_aligner``) core_clk     release, lockstep advance, join, service and capacity
+Selector                  core_clk     protection state machine and the select decision
+(``fps_selector``)
+Output stage              core_clk     replicated select registers, group mux, output registers
+(``fps_out_stage``)
+Register block            hclk,        AHB-Lite slave, configuration and command transfer,
+(``fps_regs``)            core_clk     counters and status snapshots, interrupt
+========================= ============ ==========================================================
+
+A block is 66 bits with its sync header in bits [1:0] and its payload in
+bits [65:2]. A lane word holds two blocks, the earlier in bits [65:0].
+Header 01 is a data block and 10 a control block. Headers 00 and 11 are
+errors, which are counted and passed on unchanged.
+
+Lane front end and elastic buffer
+---------------------------------
+
+The front end registers ``rxN_data`` and ``rxN_status`` on every edge of
+``rx_clkN`` and writes one entry into the elastic buffer in every cycle.
+An entry holds the two blocks, one header-error flag for each and the four
+status bits, 138 bits in all.
+
+The elastic buffer stores ``EB_DEPTH`` entries in flip-flops. Each entry
+has its own clock gate, opened only in the cycle that writes it. The write
+and read pointers count modulo 2 x ``EB_DEPTH`` and cross as a cyclic
+Gray code, through a two-flop synchronizer on every bit. For a depth that
+is not a power of two we use the centred window of the reflected code of
+the next power of two: position *i* is sent as ``gray(i + offset)`` with
+``offset = (2^n - 2 x EB_DEPTH) / 2``, so that the wrap from the last
+position back to 0 also changes exactly one bit. At depth 12 the pointer
+runs through codes 4 to 27 of the 5-bit code. A formal property
+(``formal/eb_gray.sby``) proves one bit of change per step, wrap included,
+at every depth from 6 to 12.
+
+When the buffer is full in the rx domain the entry is dropped and an
+overflow is flagged, which takes the lane out of service. The core side
+reads one entry per cycle when the delay line accepts it. It raises
+``near_full`` when its view of the occupancy reaches ``EB_DEPTH - 2``; this
+is the capacity alarm (below), raised early enough that the aligner can
+react before an entry is lost.
+
+The core side also owns the lane-dead flag. It counts core cycles since
+the synchronized write pointer last changed and declares the lane dead
+after 8 cycles without a change. At line rate the write pointer moves
+every rx cycle, at least once every two core cycles, so a healthy lane
+never trips this, even while the delay line holds its reads back. A
+stopped rx clock is seen in about 10 core cycles.
+
+Overhead monitor
+----------------
+
+The monitor sits between the elastic buffer and the delay line and sees
+every block once, two per cycle, together with a valid strobe. It counts
+block positions modulo 20,461 (one overhead block followed by 20,460 data
+blocks) and checks the overhead block at each expected position. The
+overhead format is given in the interface specification.
+
+* Overhead lock is gained when two overhead blocks are seen 20,461 blocks
+  apart with consecutive frame indices, and lost after three expected
+  positions in a row without a good overhead block. Frame lock equals
+  overhead lock; a frame start is the overhead block with index 0.
+* Multiframe lock is gained when the OMF bit changes and changes again 16
+  frames later, and lost with frame lock or when OMF changes at any other
+  frame.
+* The CRC-16 of each overhead frame is checked when its third overhead
+  block arrives. A failed CRC is counted and changes nothing else.
+* The group number (block 0) and PHY number (block 1) of a frame that
+  passes its CRC are compared with the configured values. A mismatch is
+  counted and keeps the lane out of service until a frame with a good CRC
+  and matching numbers arrives.
+
+The sequence number of a frame is carried in its second overhead block
+and checked with the CRC in its third, some 26 us after the frame start
+has entered the delay line. The monitor therefore keeps a predicted
+number. It increments modulo 65,536 at every frame start, whether or not
+the previous CRC passed, and tags that frame start with the new value.
+The first frame that passes its CRC after frame lock loads the prediction
+with its checked number; from then on the lane is *numbered*. A later
+checked number that differs from the prediction is counted as a sequence
+error, reloads the prediction and takes the lane out of service for one
+join cycle. A single errored overhead frame therefore only costs a count.
+Loss of frame lock clears *numbered*.
+
+A lane is eligible for service when all of these hold: its rx domain is
+out of reset, block lock is set and local fault clear in the latest
+entry, the elastic buffer is neither dead nor overflowed, the lane has
+frame lock and is numbered, and its group and PHY numbers match.
+
+Delay line
+----------
+
+Each lane has two ``fakeram_256x128`` for payload (blocks 0 and 1 of a
+word in one macro, blocks 2 and 3 in the other) and one
+``fakeram7_256x32`` for eight bits per block, reached through the wrappers
+``dl_ram_256x128`` and ``dl_ram_256x32``. That is 256 words of four
+blocks, 1,024 blocks or 655 ns at the line rate. The eight bits of a block
+are its sync header [1:0], the overhead flag [2], the frame-start flag
+[3] and four parity bits [7:4]; bit 4+k is the even parity of payload
+bits [16k+15:16k], and bit 4 also covers bits [3:0].
+
+**Write side.** A gather register collects four blocks into a word, and a
+two-block extra register takes the next entry while a full word waits for
+its write cycle. The SRAM inputs are registered. The single port is
+written in even cycles and read in odd cycles of a free-running parity bit
+that all lanes share. The writer stops taking entries from the elastic
+buffer while the word it would write next is still protected (below). A
+frame start that the monitor tagged sets the lane's frame-start register
+(valid, block address, sequence number) once its word is written.
+
+**Protection.** What the writer may not overwrite depends on the lane's
+state, which the aligner sets. A lane in service protects every word from
+its fetch pointer on. A lane that the aligner holds for a release or a
+join protects the word of its registered frame start. Any other lane
+protects nothing: it overwrites its oldest word, and a frame-start register
+whose word is overwritten is cleared.
+
+**Read side.** The read pointer is a block address (word and slot). Words
+are fetched ahead of it, in odd cycles, into a read buffer of three words,
+and the unpack register takes the two blocks at the read pointer from the
+head of that buffer, or from the head's last block and the next word's
+first block when the pair straddles two words. Every word is therefore
+read from each macro exactly once. In a cycle in which the aligner
+advances the lanes, the unpack register loads the pair and the read
+pointer moves on by two. The lane reports to the aligner, one cycle
+ahead, whether its buffer holds the next two and the next four blocks,
+whether the pair at its read pointer starts with its registered frame
+start, and how many words it holds.
+
+The read parity of every block pair is checked at the unpack register; a
+mismatch is counted. A load from the aligner sets the read pointer to the
+frame-start address, empties the read buffer and starts fetching there.
+
+**Latency.** From an advance of the read pointer to the demux port the
+path is fixed at three core cycles: the unpack register, the output
+register behind the group mux, and the port timing of the output register.
+The SRAM access, the read capture and the read buffer lie ahead of the
+read pointer and do not add to it. Two more cycles remain within the
+six allowed, for wire pipelines that placement may call for.
+
+Storage and the skew covered
+----------------------------
+
+With every rx clock at +100 ppm a lane delivers 1.5627 G blocks/s, so the
+650 ns of skew that the block must cover (300 ns inside a group and 350
+ns between the groups) is 1,015.7 blocks. The earliest lane holds the
+skew, plus the blocks it receives while the release is decided, in its
+SRAM, its read buffer, its gather and extra registers, its monitor stages
+and its elastic buffer. The SRAM holds 1,024 blocks, the read buffer 12,
+the writer 6, the monitor 4 and the elastic buffer up to 2 x
+(``EB_DEPTH`` - 2) before the capacity alarm. Deciding and loading the
+release takes about 6 core cycles, or 9 blocks. At ``EB_DEPTH`` = 8 the
+skew covered is therefore about 1,024 + 12 + 6 + 4 + 12 - 9 = 1,049
+blocks, or 671 ns at +100 ppm. The testbench holds the block to exactly
+650 ns at +100 ppm in every gather phase, and to an alarm just beyond the
+covered skew.
+
+Aligner
+-------
+
+The aligner decides which groups are in service (*joined*), when read
+pointers are loaded, and in which cycles every lane in service advances.
+It sees each lane's eligibility, frame-start register, look-ahead flags
+and occupancy, and the elastic buffers' near-full flags. Service is held
+per group: a group is joined when both of its lanes are in service, and a
+lane that leaves service takes its group out with it.
+
+*Release.* With no group joined, the candidates are the groups whose two
+lanes are eligible. As soon as every candidate lane holds a registered
+frame start with one common sequence number S, the aligner loads each of
+their read pointers with the address of its own S and marks the groups
+joined. Lanes that wait for a release protect their S.
+
+*Lockstep.* While any group is joined, the aligner advances every lane in
+service by two blocks in each cycle in which every such lane holds the
+next two blocks. The decision is registered and sent to each lane as
+``advance``.
+
+*Join.* A candidate group that is not joined joins at the next frame
+start of the running lanes. When the running lanes reach a frame start
+with number S, the aligner holds them there. If the joining lanes already
+hold S, it loads their read pointers and resumes after one cycle. If they
+do not hold S yet, the running lanes wait until they do, so the running
+group's output only pauses (``dmxM_valid`` low) and never skips or
+repeats. The pause lasts at most the skew between the groups.
+
+*Leaving service.* A group leaves service at once when one of its lanes
+is no longer eligible, when its lanes disagree on where frame starts
+fall (below), or when a capacity alarm is given to it. It is then treated
+as failed by the selector, and rejoins only by a new join at a common
+sequence number.
+
+*Frame alignment.* At every advance the aligner compares the frame-start
+flags of the pairs that the lanes in service unpack. All must mark the
+same positions. When the two lanes of a group disagree, that group
+leaves. When the groups disagree but each agrees inside, the group that is
+not selected leaves. A lane that slips a block therefore leaves service
+at its next frame start at the latest.
+
+*Capacity alarm.* When a protecting lane's elastic buffer reaches
+``near_full``, the skew has outgrown the storage. If a group is joining,
+the alarm goes to that group. Otherwise it goes to the group of the lane
+in service (or waiting for release) that holds the fewest blocks, because
+that lane is the one holding the others back. The alarmed group leaves
+service or candidacy, its lanes' frame-start registers are cleared, and
+the alarm is counted for the group.
+
+The Murphi models in ``model/`` check these rules. The findings and the
+decisions they forced are listed under `Model checking`_.
+
+Selector
+--------
+
+The selector implements 1+1 unidirectional protection with the far end
+bridging permanently, so the decision is local. It takes signal fail
+(a group that is not joined), signal degrade (high BER on either lane of
+a group, when enabled), the standing command and the configuration, and
+drives the select decision register. Requests are served in this order,
+highest first.
+
+=== ============================== ===================
+#   Request                        Selects
+=== ============================== ===================
+1   Lockout of protection (LO)     working
+2   Signal fail on protection      working
+3   Forced switch (FS)             protection
+4   Signal fail on working         protection
+5   Signal degrade, one group      the other group
+6   Manual switch (MS-P or MS-W)   as commanded
+7   Wait to restore                protection
+8   No request                     working if revertive, else no change
+=== ============================== ===================
+
+When both groups have signal degrade the selection stays. A new signal
+fail or degrade is served only after the hold-off time, if it is still
+present then; a condition that clears is dropped at once. In revertive
+mode, when the signal fail or degrade of the working group clears while
+protection is selected because of it, the selector starts the
+wait-to-restore timer and returns to working when it expires, unless a
+higher request comes first. The selector never moves the selection to a
+group that is not joined; a selected group that fails stays selected, with
+``dmxM_valid`` low, until its hold-off expires and a joined group is
+available. Timers count ticks of a programmable prescaler.
+
+The decision register sits at the inside corner and feeds twelve select
+registers, six along each notch edge, each serving 22 bits of its output
+lane's data. All twelve load on the same edge, so both output lanes change
+group in the same cycle. Because every lane in service unpacks the same
+block pair in the same cycle, any cycle is a block boundary. Synthesis
+keeps the twelve registers apart.
+
+Output stage
+------------
+
+Each output stage has a 2:1 mux per bit between the unpack registers of
+its two lanes and an output register at its notch edge. ``dmxM_valid`` is
+the advance of the selected lane, and ``dmxM_frame`` its frame-start flags.
+
+Register block
+--------------
+
+The AHB-Lite slave and the register file run on ``hclk``. Configuration
+and the standing command are held in the register file and sent to the
+core as one bundle by a toggle request and acknowledge, with the data
+held stable until the acknowledge returns. Any change while a transfer is
+in flight is sent by the next one. After either domain's reset the whole
+bundle is sent again, so core and register file always agree. Status and
+counters travel the other way by the same handshake: the core loads a
+snapshot register and toggles, and the hclk side copies it. Counters are
+32 bits, wrap around, and count in the core domain.
+
+Clocks
+------
+
+================ ================= ====================== ==============================
+Clock            Period in the SDC Source                 Reach
+================ ================= ====================== ==============================
+rx_clk0 to 3     1.2799 ns         PCS, recovered         own lane front end, elastic-buffer
+                                                          write side, at the west edge
+core_clk         0.94118 ns        line-card PLL          everything else but the register
+                                                          block's bus side
+hclk             2.5 ns            fabric                 AHB slave and register file
+scan_clk (shift) 10 ns             tester                 all six roots
+================ ================= ====================== ==============================
+
+The rx period is 781.25 MHz plus 100 ppm. Setup uncertainty is 3% of
+each period and hold uncertainty 8 ps. OCV is 5% early and late, and the
+SRAMs, which have a typical view only, get a 10% derate.
+
+===================================== ==================================================
+Crossing                              Scheme
+===================================== ==================================================
+Elastic-buffer write pointer to core  cyclic Gray code, two-flop synchronizer per bit,
+and read pointer to rx                each bit at most 700 ps, bit-to-bit skew 250 ps
+Elastic-buffer entries to core        qualified by the synchronized write pointer
+Configuration, hclk to core           toggle request and acknowledge, data held stable
+Snapshots, core to hclk               the same handshake the other way
+Resets between domains                two-flop synchronizer, assertion and release
+===================================== ==================================================
+
+Resets
+------
+
+``rxN_rst_n`` and ``core_rst_n`` are asynchronous at the port. Each goes
+through one reset synchronizer in its own domain (asynchronous assertion,
+release after two edges, bypassed in test mode), and everything else in
+that domain takes the synchronizer's output as a synchronous reset,
+because the ASAP7 scan flop has no asynchronous reset. ``hresetn`` is
+used as it comes, as the hclk domain's synchronous reset, because AMBA
+releases it on an ``hclk`` edge and the first transfer after it must be
+taken.
+
+A reset reaches another domain only through a two-flop synchronizer in
+that domain, for both its assertion and its release. Each end of a
+crossing is held in reset while its own domain or the other one is: the
+two sides of each elastic buffer restart together, and so do the two
+sides of each handshake. The minimum lengths in the interface
+specification cover those synchronizers.
+
+Floorplan
+---------
+
+The outline is an L in a bounding box twice as tall as it is wide, with
+the north-east quarter notched out for the demux. The tall box keeps the
+84 um tall 256x128 macros unrotated, so their M4 rails cross vertical M5
+straps. The outline comes from 52% utilization of the trial netlist and is
+frozen at RTL freeze; its figures are in runs/.
+
+=============================== ===================================================
+Region                          Contents
+=============================== ===================================================
+Upper column                    lanes 0 and 2: front ends, elastic buffers and
+(north of the inside corner)    monitors at the west edge, SRAM rows in the middle
+                                (lane 0 above lane 2), unpack and dmx0 output stage
+                                along the notch's west edge
+Lower half                      lanes 1 and 3 in the same west-to-east order, their
+                                macro rows side by side, dmx1 output stage along the
+                                notch's south edge
+Inside corner                   aligner, selector, select decision, core_clk entry
+South edge, east part           register block, hclk, test ports
+=============================== ===================================================
+
+On the west edge the lanes sit from north to south in the order 0, 2, 1,
+3. Each lane's two 256x128 macros face each other across a channel that
+holds the write word and read capture registers, and its 256x32 stands
+beside them. Signals use M1 to M7; M8 and M9 carry power only and form the
+block's supply pins. Lane data runs straight from the west edge to its
+output edge in each half, so no lane data and no Gray bus turns the inside
+corner.
+
+Test
+----
+
+Sixteen scan chains, one domain each: one per rx domain, ten in core_clk
+and two in hclk, stitched by placement. Clock gates take ``scan_en`` on
+their test pin, and reset synchronizers are bypassed by ``test_mode``.
+
+Model checking
+--------------
+
+The aligner's release and join and the selector's switch are the block's
+ordering rule, so they were model-checked in Murphi before their RTL was
+written (``make model``). The results are recorded in the models' own
+section of the design review table.
