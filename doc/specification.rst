@@ -87,9 +87,10 @@ at every depth from 6 to 12.
 When the buffer is full in the rx domain the entry is dropped and an
 overflow is flagged, which takes the lane out of service. The core side
 reads one entry per cycle when the delay line accepts it. It raises
-``near_full`` when its view of the occupancy reaches ``EB_DEPTH - 2``; this
-is the capacity alarm (below), raised early enough that the aligner can
-react before an entry is lost.
+``near_full`` when its view of the occupancy reaches ``EB_DEPTH - 4``
+entries (at least 2). That is the capacity alarm (below). The four entries
+above it cover the pointer's crossing, about three core cycles, and the
+aligner's reaction, so that the alarm comes before an entry is lost.
 
 The core side also owns the lane-dead flag. It counts core cycles since
 the synchronized write pointer last changed and declares the lane dead
@@ -162,9 +163,13 @@ frame start that the monitor tagged sets the lane's frame-start register
 **Protection.** What the writer may not overwrite depends on the lane's
 state, which the aligner sets. A lane in service protects every word from
 its fetch pointer on. A lane that the aligner holds for a release or a
-join protects the word of its registered frame start. Any other lane
-protects nothing: it overwrites its oldest word, and a frame-start register
-whose word is overwritten is cleared.
+join positions its read side on its registered frame start at once and
+fetches ahead from there, as if it had been loaded, so it too protects
+every word from its fetch pointer on. Any other lane protects nothing: it
+overwrites its oldest word, and a frame-start register whose word is
+overwritten is cleared. A frame start is used once: unpacking it clears
+the register, so a group that leaves service can never be released again
+from a frame start it has already delivered.
 
 **Read side.** The read pointer is a block address (word and slot). Words
 are fetched ahead of it, in odd cycles, into a read buffer of three words,
@@ -179,8 +184,10 @@ whether the pair at its read pointer starts with its registered frame
 start, and how many words it holds.
 
 The read parity of every block pair is checked at the unpack register; a
-mismatch is counted. A load from the aligner sets the read pointer to the
-frame-start address, empties the read buffer and starts fetching there.
+mismatch is counted. A load from the aligner keeps what a waiting lane
+has already fetched from its frame start; a lane that was not positioned
+sets its read pointer to the frame-start address, empties the read buffer
+and starts fetching there.
 
 **Latency.** From an advance of the read pointer to the demux port the
 path is fixed at three core cycles: the unpack register, the output
@@ -194,17 +201,18 @@ Storage and the skew covered
 
 With every rx clock at +100 ppm a lane delivers 1.5627 G blocks/s, so the
 650 ns of skew that the block must cover (300 ns inside a group and 350
-ns between the groups) is 1,015.7 blocks. The earliest lane holds the
-skew, plus the blocks it receives while the release is decided, in its
-SRAM, its read buffer, its gather and extra registers, its monitor stages
-and its elastic buffer. The SRAM holds 1,024 blocks, the read buffer 12,
-the writer 6, the monitor 4 and the elastic buffer up to 2 x
-(``EB_DEPTH`` - 2) before the capacity alarm. Deciding and loading the
-release takes about 6 core cycles, or 9 blocks. At ``EB_DEPTH`` = 8 the
-skew covered is therefore about 1,024 + 12 + 6 + 4 + 12 - 9 = 1,049
-blocks, or 671 ns at +100 ppm. The testbench holds the block to exactly
-650 ns at +100 ppm in every gather phase, and to an alarm just beyond the
-covered skew.
+ns between the groups) is 1,015.7 blocks. While the latest lane's frame
+start is on its way, the earliest lane holds all of that skew, waiting for
+the release, in its SRAM, its read buffer and carry, its writer and its
+elastic buffer. A waiting lane holds 1,040 to 1,043 blocks in the delay
+line (16 to 19 beyond the SRAM's 1,024, depending on the frame start's
+slot), measured in the delay line's unit test. Its elastic buffer adds 2 x
+(``EB_DEPTH`` - 4) blocks, at least 4, before the alarm. Deciding and
+loading the release takes about 6 core cycles, or 9 blocks. At
+``EB_DEPTH`` = 6 the skew covered is therefore at least 1,040 + 4 - 9 =
+1,035 blocks, or 662 ns at +100 ppm. The testbench holds the block to
+exactly 650 ns at +100 ppm in every gather phase, and to an alarm just
+beyond the covered skew.
 
 Aligner
 -------

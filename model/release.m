@@ -23,7 +23,7 @@ var
   joined : array[lane_t] of boolean;
   rd : array[lane_t] of pos_t;
   barred : array[lane_t] of boolean;
-  armed : array[lane_t] of boolean;
+  armed : boolean;
   sel : lane_t;
   out_valid : boolean;
   out_next : pos_t;
@@ -125,7 +125,7 @@ begin
   return joined[r] & candidate(h) & join_hold() & fs_valid[h] & fs_pos[h] = fs_pos[r];
 end;
 
--- Each lane arms its own alarm, so one lane's alarm never masks another's
+-- One alarm for all lanes, re-armed in the first cycle with no lane near full
 -- Two candidates that hold different frame starts can never meet there,
 -- so the older one is dropped
 function stale_start() : boolean;
@@ -135,12 +135,12 @@ end;
 
 function rearm_due() : boolean;
 begin
-  return (!armed[0] & !near_full(0)) | (!armed[1] & !near_full(1));
+  return !armed & !near_full(0) & !near_full(1);
 end;
 
 function alarm_due() : boolean;
 begin
-  return (armed[0] & near_full(0)) | (armed[1] & near_full(1));
+  return armed & (near_full(0) | near_full(1));
 end;
 
 procedure leave(l : lane_t);
@@ -186,8 +186,8 @@ begin
     joined[l] := false;
     rd[l] := 0;
     barred[l] := false;
-    armed[l] := true;
   endfor;
+  armed := true;
   sel := 0;
   out_valid := false;
   out_next := 0;
@@ -342,22 +342,16 @@ begin
   leave(target);
   barred[target] := true;
   fs_valid[target] := false;
-  for l : lane_t do
-    if near_full(l) then
-      armed[l] := false;
-    endif;
-  endfor;
+  armed := false;
   normalise();
 end;
 
-ruleset l : lane_t do
-  rule "alarm re-arms"
-    !armed[l] & !near_full(l)
-  ==>
-  begin
-    armed[l] := true;
-  endrule;
-endruleset;
+rule "alarm re-arms"
+  rearm_due()
+==>
+begin
+  armed := true;
+end;
 
 invariant "lanes in service read the same block"
   (joined[0] & joined[1]) -> rd[0] = rd[1];
