@@ -201,7 +201,7 @@ Offset  Name           Side Type Fields
                                  [2] protection signal fail changed, [3] capacity alarm,
                                  [4] lane error count changed
 0x028   INT_MASK       hclk RW   enables of INT_STATUS bits (reset 0)
-0x02C   SYNC_STATUS    hclk RO   [0] configuration transfer pending, [1] core domain in reset
+0x02C   SYNC_STATUS    hclk RO   [0] configuration transfer pending, [1] core side not ready
 0x040   STATUS         core RO   [0] selected group (1 protection), [1] working joined,
                                  [2] protection joined, [3] SF working, [4] SF protection,
                                  [5] SD working, [6] SD protection, [10:8] request in force
@@ -249,8 +249,11 @@ both):
 * an address outside the table above,
 * ``hsize`` other than 2,
 * a write to a read-only register,
-* any access to a register of the core side while the core domain is in
-  reset (``SYNC_STATUS[1]``).
+* any access to a register of the core side while the core side is not
+  ready (``SYNC_STATUS[1]``): from the assertion of ``core_rst_n``, as seen
+  through a synchronizer on ``hclk``, until the first snapshot after the
+  core reset ends, at most 20 ns later. ``hresetn`` alone does not clear
+  the core side's readiness.
 
 A write that takes ERROR changes nothing. IDLE and BUSY transfers get a
 zero-wait OKAY response.
@@ -269,8 +272,10 @@ quick succession                           bundles in write order; it never sees
                                            value after the newer
 W1C write to INT_STATUS in the cycle that  the bit stays set (the new event wins)
 sets the same bit
-Lane leaving service and a switch in the   the leave is seen first: the selector never switches
-same cycle                                 to a group leaving service in that cycle
+Lane leaving service and a switch in the   the selector sees the leave one cycle later; a switch
+same cycle                                 to that group decided in the same cycle takes effect,
+                                           valid goes low, and the selector then treats the
+                                           group as failed (hold-off applies)
 Frame start of a joining group and the     the join takes effect at the next frame start of the
 running lanes leaving service              lanes that remain; no block of the group is skipped
 Two groups eligible in the same cycle      they start together at one sequence number
