@@ -1,0 +1,46 @@
+# Place and route, from the synthesized netlist to detailed placement
+
+# PNR runs one Tcl script and exits, and tools/tools.mk may name another tool.
+# The pictures need OpenROAD's GUI, which reads the DEF.
+PNR ?= openroad -exit -no_init
+LAYOUT_VIEWER ?= openroad -no_init -gui
+
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= build/synth/tuff_fps.v
+FLOW_SDC ?= constraints/tuff_fps_func.sdc
+FLOW_THREADS ?= 4
+FLOW_PICTURE ?= runs/place.png
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_PICTURE PLATFORM_DIR
+
+FLOW_SCRIPTS := flow/libraries.tcl
+
+# Each stage reads the database of the one before it.
+$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST)
+$(FLOW_DIR)/2_macro.odb: flow/macro.tcl $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/3_pdn.odb: flow/pdn.tcl $(FLOW_DIR)/2_macro.odb
+$(FLOW_DIR)/4_scan.odb: flow/scan.tcl $(FLOW_DIR)/3_pdn.odb
+$(FLOW_DIR)/5_place.odb: flow/place.tcl $(FLOW_DIR)/4_scan.odb $(FLOW_SDC)
+
+$(FLOW_DIR)/%.odb:
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@start=$$(date +%s); \
+	echo "$(PNR) $<"; \
+	$(PNR) $< > $(FLOW_DIR)/logs/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$*.log; exit 1; }; \
+	echo "$* $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/times.txt
+
+$(FLOW_PICTURE): flow/picture.tcl $(FLOW_DIR)/5_place.odb
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) $< > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+.PHONY: floorplan macro pdn scan place flow clean-flow
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+macro: $(FLOW_DIR)/2_macro.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+scan: $(FLOW_DIR)/4_scan.odb
+place: $(FLOW_DIR)/5_place.odb $(FLOW_PICTURE)
+flow: place
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
