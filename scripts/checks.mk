@@ -18,3 +18,19 @@ check-floorplan-negative: $(CHECK_DEF)
 	  > $(FLOW_DIR)/reports/check_floorplan_negative.rpt 2>&1
 	grep -q "^FAIL  sram_orientation" $(FLOW_DIR)/reports/check_floorplan_negative.rpt
 	@echo "check-floorplan-negative: the turned SRAM was refused"
+
+CHECK_SDC ?= constraints/tuff_fps_func.sdc
+
+.PHONY: check-flow check-flow-negative
+
+check-flow: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/check_flow.tcl \
+	  > $(FLOW_DIR)/reports/check_flow.rpt 2>&1; grep -E "^(PASS|FAIL|      )|FLOW CHECK" $(FLOW_DIR)/reports/check_flow.rpt
+	grep -q "^FLOW CHECK PASS" $(FLOW_DIR)/reports/check_flow.rpt
+
+# An SDC with an exception that names no pin must fail the check
+check-flow-negative: $(CHECK_DEF)
+	! CHECK_DEF=$(CHECK_DEF) CHECK_SDC=tests/cases/unmatched_constraint.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/check_flow.tcl > $(FLOW_DIR)/reports/check_flow_negative.rpt 2>&1
+	grep -q "^FAIL  constraints .* 1 names that match nothing" $(FLOW_DIR)/reports/check_flow_negative.rpt
+	@echo "check-flow-negative: the unmatched constraint was refused"
