@@ -1,0 +1,55 @@
+# Tool commands and settings for synthesis and equivalence
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+# Place and route takes the flow's OpenROAD scripts as they are
+PNR = laypnr -exit -no_init
+THREADS ?= 4
+EB_DEPTH ?= 8
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# Slow-corner cells by threshold voltage, then the SRAM views
+SYNTH_VT ?= RVT LVT
+CELL_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach family,SEQ INVBUF SIMPLE AO OA,\
+              $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+RTL_SOURCES = $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
+
+# Synthesis
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/tuff_fps.v
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/tuff_fps_func.sdc tools/synth.tcl tools/tools.mk
+	@test -n "$(strip $(CELL_LIBS))" || { echo "no slow-corner Liberty under $(LIB_DIR)"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	EB_DEPTH=$(EB_DEPTH) THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_SOURCES="$(RTL_SOURCES)" \
+	  $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Equivalence of the netlist with the RTL
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the resolved folder with its inputs one level below.
+EQ_DIR ?= build/eq
+EQ_RESULT = $(EQ_DIR)/equivalent
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIBERTY = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)')))]
+
+$(EQ_RESULT): $(SYNTH_NETLIST) tools/tuff_fps.eq.yaml
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/
+	$(GATESYN) ref --top tuff_fps -G EB_DEPTH=$(EB_DEPTH) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_SOURCES)
+	sed "s|@LIBERTY@|$(EQ_LIBERTY)|; s|@THREADS@|$(THREADS)|" tools/tuff_fps.eq.yaml > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+	touch $@
