@@ -1,0 +1,45 @@
+# Tuff-FPS build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# Tool commands and settings first, so that the flow's defaults yield to them
+include tools/tools.mk
+include flow/flow.mk
+include scripts/checks.mk
+include model/model.mk
+include formal/formal.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/tuff_fps.toml
+
+.PHONY: all synth equivalence bench signoff-bench signoff-early signoff ci
+
+all: synth place
+
+synth: $(SYNTH_NETLIST)
+
+equivalence: $(EQ_RESULT)
+
+$(FLOW_DIR)/5_place.def: $(FLOW_DIR)/5_place.odb
+
+# Our own run of the testbench, every run with its wall time
+bench:
+	$(MAKE) -C tb bench
+
+# The sign-off command's function checks on the sources
+signoff-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+
+# Constraints and taps of the placed design, before routing
+signoff-early: $(FLOW_DIR)/5_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.def --out build/signoff_early
+
+# Every check of the sign-off command on the finished layout
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff
+
+# What every landing must pass
+ci: signoff-bench formal synth place check-flow check-flow-negative check-floorplan \
+    check-floorplan-negative equivalence-placed signoff-early
