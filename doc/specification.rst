@@ -87,10 +87,15 @@ at every depth from 6 to 12.
 When the buffer is full in the rx domain the entry is dropped and an
 overflow is flagged, which takes the lane out of service. The core side
 reads one entry per cycle when the delay line accepts it. It raises
-``near_full`` when its view of the occupancy reaches ``EB_DEPTH - 4``
-entries (at least 2). That is the capacity alarm (below). The four entries
-above it cover the pointer's crossing, about three core cycles, and the
-aligner's reaction, so that the alarm comes before an entry is lost.
+``near_full`` when its view of the occupancy reaches ``EB_DEPTH - 9``
+entries (3 at depth 12), and clears it only when the buffer is empty
+again. That is the capacity alarm (below). The nine entries above the
+level cover the pointer's crossing, about three core cycles, and the
+aligner's reaction, about ten more: the alarm, the release of the other
+group, and the delay line's first freed word. The testbench showed that
+depths 8 and 10 leave too little room, so that an alarm beyond the
+covered skew overflowed the earliest lane and took down the group that
+should have stayed; ``EB_DEPTH`` is therefore 12.
 
 The core side also owns the lane-dead flag. It counts core cycles since
 the synchronized write pointer last changed and declares the lane dead
@@ -207,10 +212,10 @@ the release, in its SRAM, its read buffer and carry, its writer and its
 elastic buffer. A waiting lane holds 1,040 to 1,043 blocks in the delay
 line (16 to 19 beyond the SRAM's 1,024, depending on the frame start's
 slot), measured in the delay line's unit test. Its elastic buffer adds 2 x
-(``EB_DEPTH`` - 4) blocks, at least 4, before the alarm. Deciding and
-loading the release takes about 6 core cycles, or 9 blocks. At
-``EB_DEPTH`` = 6 the skew covered is therefore at least 1,040 + 4 - 9 =
-1,035 blocks, or 662 ns at +100 ppm. The testbench holds the block to
+(``EB_DEPTH`` - 9) blocks, 6 at depth 12, before the alarm. Deciding and
+loading the release takes about 6 core cycles, or 9 blocks. The skew
+covered is therefore at least 1,040 + 6 - 9 = 1,037 blocks, or 663 ns at
++100 ppm. The testbench holds the block to
 exactly 650 ns at +100 ppm in every gather phase, and to an alarm just
 beyond the covered skew.
 

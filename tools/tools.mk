@@ -6,7 +6,7 @@ EQCHECK ?= eqcheck
 # Place and route takes the flow's OpenROAD scripts as they are
 PNR = laypnr -exit -no_init
 THREADS ?= 4
-EB_DEPTH ?= 8
+EB_DEPTH ?= 12
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
