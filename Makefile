@@ -11,6 +11,12 @@ include scripts/checks.mk
 include model/model.mk
 include formal/formal.mk
 
+# Checks of the netlists after the flow, which need its folders
+include tools/equivalence_placed.mk
+include tools/gate_models.mk
+include tools/sim_four_state.mk
+include tools/sim_scan.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/tuff_fps.toml
 

@@ -35,6 +35,7 @@ check_placement -verbose
 
 write_db $build/5_place.odb
 write_def $build/5_place.def
+write_verilog $build/5_place.v
 
 # Figures
 # Timing is read with ideal clocks at the slow corner, with wires estimated
