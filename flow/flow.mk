@@ -14,6 +14,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_PICTURE PLATFORM_DIR
 
+FLOW_SHIFT_SDC ?= constraints/tuff_fps_shift.sdc
+FLOW_HOLD_MARGIN ?= 10
+export FLOW_SHIFT_SDC FLOW_HOLD_MARGIN
+
 FLOW_SCRIPTS := flow/libraries.tcl
 
 # Each stage reads the database of the one before it.
@@ -44,3 +48,34 @@ flow: place
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Clock trees, routing and the final layout
+$(FLOW_DIR)/6_cts.odb: flow/cts.tcl flow/corners.tcl $(FLOW_DIR)/5_place.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+$(FLOW_DIR)/7_route.odb: flow/route.tcl flow/corners.tcl $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+$(FLOW_DIR)/8_finish.odb: flow/finish.tcl flow/corners.tcl $(FLOW_DIR)/7_route.odb
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/8_finish.odb
+
+# The GDS is streamed from the final DEF with the cells' own layouts.
+$(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/8_finish.odb
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/gds.log; exit 1; }
+
+.PHONY: cts route finish gds
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+finish: $(FLOW_DIR)/8_finish.odb
+gds: $(FLOW_DIR)/final.gds
+flow: gds
+
+# Picture of the routed layout, with its wires
+ROUTE_PICTURE ?= runs/route.png
+
+$(ROUTE_PICTURE): flow/picture.tcl $(FLOW_DIR)/8_finish.odb
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$@ FLOW_PICTURE_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE_NETS=1 \
+	  $(LAYOUT_VIEWER) $< > $(FLOW_DIR)/logs/route_picture.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/route_picture.log; exit 1; }
+
+.PHONY: route-picture
+route-picture: $(ROUTE_PICTURE)
+flow: route-picture

@@ -1,0 +1,118 @@
+# Routing: global route, antennas, detailed route and its check
+
+source [file join [file dirname [info script]] corners.tcl]
+read_db $build/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_flow_rc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+set report_file $build/reports/route.rpt
+set report [open $report_file w]
+puts $report "Routing of tuff_fps, written by flow/route.tcl"
+
+# Layers
+# M8 and M9 carry the supply alone. Clock trunks stay on M5 to M7, where the
+# tree was estimated. At the placer's adjustment of 0.25 one or two gcells at
+# the notch's inside corner stay over capacity though they have free tracks,
+# so routing keeps 0.15 in reserve.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.15
+
+# Global route
+# The router can end with a few gcells over their adjusted capacity, and
+# says so only in its congestion report, so the stage counts the markers
+# of that report and stops on any.
+proc check_overflow {step} {
+  set overflow 0
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] == "Global route"} {
+      set overflow [$category getMarkerCount]
+    }
+  }
+  if {$overflow > 0} {
+    utl::error FLW 70 "$overflow gcells overflow after $step"
+  }
+}
+
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+check_overflow "global route"
+
+# Timing on the global routes
+# Hold is repaired again with scan_en free and the same margin as in the
+# tree stage, since the routes eat into it.
+estimate_parasitics -global_routing
+puts $report [format "%-38s %10.1f ps" "WNS setup, func, global route" [sta::worst_slack -max]]
+puts $report [format "%-38s %10.1f ps" "WNS hold, func, global route" [sta::worst_slack -min]]
+set cells_before [count_cells]
+global_route -start_incremental
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup
+}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+set func_cells [count_cells]
+
+# Shift mode, from here to the end of the stage
+set_mode shift
+read_sdc $::env(FLOW_SHIFT_SDC)
+estimate_parasitics -global_routing
+puts $report [format "%-38s %10.1f ps" "WNS hold, shift, global route" [sta::worst_slack -min]]
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+check_overflow "repair"
+puts $report [format "%-38s %10d" "hold cells added, func" [expr {$func_cells - $cells_before}]]
+puts $report [format "%-38s %10d" "hold cells added, shift" [expr {[count_cells] - $func_cells}]]
+
+# Antennas
+set antenna_violations [check_antennas]
+puts $report [format "%-38s %10d" "antenna violations, global route" $antenna_violations]
+if {$antenna_violations > 0} {
+  repair_antennas -ratio_margin 30
+  check_placement
+}
+
+# Detailed route
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# Check
+drt::check_drc -output_file $build/reports/drc_check.rpt
+set markers 0
+set marker_lines {}
+foreach category [[ord::get_db_block] getMarkerCategories] {
+  if {[$category getName] != "DRC"} {
+    continue
+  }
+  foreach marker [$category getAllMarkers] {
+    incr markers
+    if {[llength $marker_lines] < 50} {
+      set box [$marker getBBox]
+      lappend marker_lines [format "%-40s %10.3f %10.3f  %s" [[$marker getCategory] getName] \
+                              [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                              [$marker getComment]]
+    }
+  }
+}
+puts "DRC markers: $markers"
+foreach line $marker_lines {
+  puts "  $line"
+}
+puts $report [format "%-38s %10d" "DRC markers after routing" $markers]
+flush $report
+
+# Results
+# The DEF is written before extraction, which drops the router's patches.
+write_db $build/7_route.odb
+write_def $build/7_route.def
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_route.spef
+read_spef $build/7_route.spef
+puts $report [format "%-38s %10d" "placed cells" [count_cells]]
+puts $report [format "%-38s %10.1f ps" "WNS setup, shift, extracted" [sta::worst_slack -max]]
+puts $report [format "%-38s %10.1f ps" "WNS hold, shift, extracted" [sta::worst_slack -min]]
+puts $report [format "%-38s %10.1f ps" "TNS hold, shift, extracted" [sta::total_negative_slack -min]]
+close $report
