@@ -1,4 +1,4 @@
-# The project's own checks of the placed design
+# The project's own checks of the layout
 
 CHECK_DEF ?= $(FLOW_DIR)/5_place.def
 OPENROAD ?= openroad -exit -no_init
@@ -34,3 +34,91 @@ check-flow-negative: $(CHECK_DEF)
 	  $(OPENROAD) scripts/check_flow.tcl > $(FLOW_DIR)/reports/check_flow_negative.rpt 2>&1
 	grep -q "^FAIL  constraints .* 1 names that match nothing" $(FLOW_DIR)/reports/check_flow_negative.rpt
 	@echo "check-flow-negative: the unmatched constraint was refused"
+
+# Clock skew and insertion of the routed layout in both modes at every corner
+CLOCK_DB ?= $(FLOW_DIR)/7_route.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/7_route.spef
+CLOCK_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+PNR ?= openroad -exit -no_init
+
+.PHONY: clock-report clock-report-negative
+
+clock-report: $(CLOCK_DB) $(CLOCK_SPEF)
+	@failed=0; \
+	for run in $(CLOCK_RUNS); do \
+	  CLOCK_MODE=$${run%_*} CLOCK_CORNER=$${run#*_} CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/clock_report.tcl \
+	    > $(FLOW_DIR)/reports/clock_$$run.rpt 2>&1 || failed=1; \
+	  sed -n '/^Clock trees/,$$p' $(FLOW_DIR)/reports/clock_$$run.rpt; \
+	  grep -q "^CLOCK REPORT PASS" $(FLOW_DIR)/reports/clock_$$run.rpt || failed=1; \
+	done; \
+	exit $$failed
+
+# One SRAM clocked from the core_clk port, off the tree, must fail the report
+clock-report-negative: $(CLOCK_DB) $(CLOCK_SPEF)
+	! CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_EDIT=tests/cases/clock_sram_on_root.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) scripts/clock_report.tcl > $(FLOW_DIR)/reports/clock_negative.rpt 2>&1
+	sed -n '/^Clock trees/,$$p' $(FLOW_DIR)/reports/clock_negative.rpt
+	grep -q "^core_clk .*FAIL skew" $(FLOW_DIR)/reports/clock_negative.rpt
+	@echo "clock-report-negative: the SRAM off the tree was refused"
+
+# Gray pointers into their first synchronizer stages, routed layout at SS
+# with TT and FF beside. The width of every bus follows EB_DEPTH.
+GRAY_DEF ?= $(FLOW_DIR)/7_route.def
+GRAY_SPEF ?= $(FLOW_DIR)/7_route.spef
+GRAY_REPORT ?= $(FLOW_DIR)/reports/gray_report.rpt
+GRAY_NEGATIVE_REPORT ?= $(FLOW_DIR)/reports/gray_report_negative.rpt
+
+.PHONY: gray-report gray-report-negative
+
+gray-report: $(GRAY_DEF) $(GRAY_SPEF)
+	@mkdir -p $(FLOW_DIR)/logs $(dir $(GRAY_REPORT))
+	@rm -f $(GRAY_REPORT)
+	GRAY_DEF=$(GRAY_DEF) GRAY_SPEF=$(GRAY_SPEF) GRAY_REPORT=$(GRAY_REPORT) GRAY_DEPTH=$(EB_DEPTH) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/gray_report.tcl > $(FLOW_DIR)/logs/gray_report.log 2>&1; \
+	  status=$$?; \
+	  if test -s $(GRAY_REPORT); then cat $(GRAY_REPORT); else tail -30 $(FLOW_DIR)/logs/gray_report.log; fi; \
+	  test $$status -eq 0 && grep -q "^GRAY REPORT PASS" $(GRAY_REPORT)
+
+# One bit of lane 2's read code, slowed by 700 ps of wire, must fail that bus alone
+gray-report-negative: $(GRAY_DEF) $(GRAY_SPEF)
+	@mkdir -p $(FLOW_DIR)/logs $(dir $(GRAY_NEGATIVE_REPORT))
+	@rm -f $(GRAY_NEGATIVE_REPORT)
+	! GRAY_DEF=$(GRAY_DEF) GRAY_SPEF=$(GRAY_SPEF) GRAY_REPORT=$(GRAY_NEGATIVE_REPORT) GRAY_DEPTH=$(EB_DEPTH) \
+	  GRAY_EDIT=tests/cases/gray_slow_bit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/gray_report.tcl > $(FLOW_DIR)/logs/gray_report_negative.log 2>&1
+	grep -E "^(PASS|FAIL)  lane" $(GRAY_NEGATIVE_REPORT)
+	grep -q "^FAIL  lane 2 read code .*bit 2 takes .* over 700; skew .* over 250" $(GRAY_NEGATIVE_REPORT)
+	test $$(grep -c "^FAIL  lane" $(GRAY_NEGATIVE_REPORT)) -eq 1
+	@echo "gray-report-negative: the slowed bit of lane 2 was refused"
+
+# Share of SLVT among the logic cells of the final layout
+SLVT_DEF ?= $(FLOW_DIR)/final.def
+SLVT_REPORT ?= $(FLOW_DIR)/reports/slvt_share.rpt
+SLVT_NEGATIVE_REPORT ?= $(FLOW_DIR)/reports/slvt_share_negative.rpt
+SLVT_SWAPPED_DEF ?= $(dir $(SLVT_DEF))slvt_swapped.def
+
+.PHONY: slvt-share slvt-share-negative
+
+slvt-share: $(SLVT_DEF)
+	@mkdir -p $(FLOW_DIR)/logs $(dir $(SLVT_REPORT))
+	@rm -f $(SLVT_REPORT)
+	SLVT_DEF=$(SLVT_DEF) SLVT_REPORT=$(SLVT_REPORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/slvt_share.tcl > $(FLOW_DIR)/logs/slvt_share.log 2>&1; \
+	  status=$$?; \
+	  if test -s $(SLVT_REPORT); then cat $(SLVT_REPORT); else tail -30 $(FLOW_DIR)/logs/slvt_share.log; fi; \
+	  test $$status -eq 0 && grep -q "^SLVT SHARE PASS" $(SLVT_REPORT)
+
+# A final DEF with every inverter and buffer swapped to SLVT must fail the share
+slvt-share-negative: $(SLVT_DEF)
+	@mkdir -p $(FLOW_DIR)/logs $(dir $(SLVT_NEGATIVE_REPORT))
+	@rm -f $(SLVT_NEGATIVE_REPORT)
+	sed -f tests/cases/slvt_buffers_swapped.sed $(SLVT_DEF) > $(SLVT_SWAPPED_DEF)
+	! cmp -s $(SLVT_DEF) $(SLVT_SWAPPED_DEF)
+	! SLVT_DEF=$(SLVT_SWAPPED_DEF) SLVT_REPORT=$(SLVT_NEGATIVE_REPORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/slvt_share.tcl > $(FLOW_DIR)/logs/slvt_share_negative.log 2>&1
+	grep -E "^(PASS|FAIL)" $(SLVT_NEGATIVE_REPORT)
+	grep -q "^FAIL  slvt_share" $(SLVT_NEGATIVE_REPORT)
+	grep -q "^PASS  names" $(SLVT_NEGATIVE_REPORT)
+	@echo "slvt-share-negative: the swapped inverters and buffers were refused"
