@@ -412,12 +412,64 @@ block's supply pins. Lane data runs straight from the west edge to its
 output edge in each half, so no lane data and no Gray bus turns the inside
 corner.
 
+Size
+----
+
+The plan estimated about 26,000 synthesized and 50,000 placed cells. The
+trial synthesis gave 61,173 cells at ``EB_DEPTH`` = 8 and 63,217 at 12,
+and the routed design holds about 79,500 cells at 12, with about 7,000
+hold buffers and 1,150 clock buffers. The delay lines (about 6,500 cells
+a lane) and the register block (about 8,200) make most of the
+difference. ``EB_DEPTH`` is 12 although the count alone would call for 6,
+because the capacity alarm needs the entries (see the elastic buffer
+above). The run records in runs/ give the counts of each run.
+
 Test
 ----
 
 Sixteen scan chains, one domain each: one per rx domain, ten in core_clk
 and two in hclk, stitched by placement. Clock gates take ``scan_en`` on
 their test pin, and reset synchronizers are bypassed by ``test_mode``.
+
+Testbench
+---------
+
+The self-checking testbench (``tb/tuff_fps_tb.sv``, top ``tuff_fps_tb``)
+was written from the interface specification, with the reference model
+``model/fps_ref.sv`` as its scoreboard. The model generates the far end's
+streams (data blocks that carry their own index, overhead blocks with
+frame index, OMF, group and PHY numbers, sequence number and CRC-16) and
+holds every valid output pair to the next two blocks of the selected
+group, the same index on both output lanes, and no lost, repeated or
+reordered block across a switch between joined groups. Each run is
+selected by plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+================== ==================================================================
+Run                What it checks
+================== ==================================================================
+workload           four lanes at line rate with ppm offsets, skew inside each group and
+                   between the groups; sustained traffic and the output rate; each
+                   reset alone in mid-traffic with an access in the first cycle after
+capacity           every rx clock at the core period, frame starts in all four word
+                   slots; prints ``FIGURE lane_blocks_per_cycle``
+switching          manual, forced and lockout commands, hold-off, wait-to-restore,
+                   signal degrade, fail of the selected and the standby group, a
+                   forced switch and a working fail inside the joining window
+errors             header errors, a CRC error on the numbered frame, a sequence jump,
+                   group and PHY mismatches, every counter over AHB
+registers          the register map, ERROR responses, interrupt, a write and a read in
+                   the first cycle after ``hresetn``
+reset_lengths      every reset at its minimum length, alone and together, in each
+                   phase of a configuration transfer, from a random start
+skew               650 ns at +100 ppm in every gather phase, then skew growing past
+                   the covered skew, which must alarm the late group only
+slip               a lane that slips a block leaves service and rejoins at a common
+                   number; a full delay line on the early lane is not a dead lane
+alarm              a release with one group beyond the covered skew
+================== ==================================================================
+
+A longer test of our own, ``make -C tb multiframe`` (2 ms of traffic), checks
+multiframe lock, which needs 32 frames and so stays out of the list above.
 
 Model checking
 --------------
