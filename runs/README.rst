@@ -5,15 +5,69 @@ One row per run that decided something, newest last. Slack is in ps, at
 SS for setup and at FF for hold, in functional mode unless noted; area is
 the L outline's. A run's record is the .rst file named in its row.
 
-===== ============= ========= ====== ======= ====== ======== ===== ============ ===========================
-Run   Stage reached EB_DEPTH  WNS    TNS     Hold   Overflow DRC   Area (um2)   Record
-===== ============= ========= ====== ======= ====== ======== ===== ============ ===========================
-1     placement     8         95.7   0       n/a    0        n/a   44,790       placement.rst
-2     routed, GDS   8         91.4   0       4.9    0        0     44,790       route.rst
-3     bench         8, 10, 12 n/a    n/a     n/a    n/a      n/a   n/a          capacity_alarm.rst
-4     routed, GDS   12        see 5  see 5   see 5  0        0     47,057       eb_depth.rst
-5     sign-off      12        see signoff.rst                                   signoff.rst
-===== ============= ========= ====== ======= ====== ======== ===== ============ ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - EB_DEPTH
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - placement
+     - 8
+     - 95.7
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 44,790
+     - placement.rst
+   * - 2
+     - routed, GDS
+     - 8
+     - 91.4
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - 44,790
+     - route.rst
+   * - 3
+     - bench
+     - 8, 10, 12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - capacity_alarm.rst
+   * - 4
+     - routed, GDS
+     - 12
+     - 90.1
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 47,057
+     - eb_depth.rst
+   * - 5
+     - sign-off
+     - 12
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 47,057
+     - signoff.rst
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with
