@@ -36,15 +36,24 @@ bench:
 
 # The sign-off command's function checks on the sources
 signoff-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # Constraints and taps of the placed design, before routing
 signoff-early: $(FLOW_DIR)/5_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.def --out build/signoff_early
 
-# Every check of the sign-off command on the finished layout
+# Every check of the sign-off command on the finished layout, then our own
+# checks of what it does not measure. Each step runs even if one before it
+# failed, and the target fails if any did.
+SIGNOFF_OWN = clock-report gray-report slvt-share check-floorplan sim-four-state sim-scan
+
 signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	done; \
+	exit $$status
 
 # What every landing must pass
 ci: signoff-bench formal synth place check-flow check-flow-negative check-floorplan \

@@ -13,3 +13,6 @@ check_placement -verbose
 
 write_db $build/8_finish.odb
 write_def $build/final.def
+
+# The final netlist for our own simulations, without fill and taps
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v

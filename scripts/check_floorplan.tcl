@@ -60,8 +60,12 @@ result notch [expr {$in_notch == 0}] "$in_notch rows or cells reach into the nor
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+# Fill added after routing is not counted
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
