@@ -104,7 +104,8 @@
       "+test=slip +seed=8",
       "+test=reset_lengths +seed=9",
       "+test=alarm +seed=10",
-      "+test=alarm +seed=32"
+      "+test=alarm +seed=32",
+      "+test=late_working +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
