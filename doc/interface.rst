@@ -130,7 +130,7 @@ both its lanes are in service.
   alarm.
 * The lanes cover skew up to 650 ns between the earliest and the latest
   lane at +100 ppm (1,015.7 blocks) with no alarm. Beyond the covered skew
-  (about 663 ns) a capacity alarm goes to the joining
+  (about 652 ns) a capacity alarm goes to the joining
   group if there is one, and otherwise to the group of the lane that
   holds the fewest blocks.
 

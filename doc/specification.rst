@@ -205,19 +205,24 @@ Storage and the skew covered
 ----------------------------
 
 With every rx clock at +100 ppm a lane delivers 1.5627 G blocks/s, so the
-650 ns of skew that the block must cover (300 ns inside a group and 350
-ns between the groups) is 1,015.7 blocks. While the latest lane's frame
-start is on its way, the earliest lane holds all of that skew, waiting for
-the release, in its SRAM, its read buffer and carry, its writer and its
+650 ns of skew that the block must cover (300 ns inside a group and 350 ns
+between the groups) is 1,015.7 blocks. While the latest lane's frame start
+is on its way, the earliest lane holds all of that skew, waiting for the
+release, in its SRAM, its read buffer and carry, its writer and its
 elastic buffer. A waiting lane holds 1,040 to 1,043 blocks in the delay
 line (16 to 19 beyond the SRAM's 1,024, depending on the frame start's
-slot), measured in the delay line's unit test. Its elastic buffer adds 2 x
-(``EB_DEPTH`` - 9) blocks, 6 at depth 12, before the alarm. Deciding and
-loading the release takes about 6 core cycles, or 9 blocks. The skew
-covered is therefore at least 1,040 + 6 - 9 = 1,037 blocks, or 663 ns at
-+100 ppm. The testbench holds the block to
-exactly 650 ns at +100 ppm in every gather phase, and to an alarm just
-beyond the covered skew.
+slot), measured in the delay line's unit test, and its elastic buffer adds
+2 x (``EB_DEPTH`` - 9) blocks, 6 at depth 12, before the alarm. Not all of
+that counts as skew, because the earliest lane also holds the blocks that
+arrive while the latest lane's frame start passes its own elastic buffer,
+monitor and writer, and while the release is decided and loaded. The
+testbench measured the skew covered directly: with the latest lane late by
+651 ns at +100 ppm the release is clean at every seed tried, at 652 ns at
+some, and from 654 ns the alarm is raised. The block therefore covers the
+required 650 ns with a margin of only about 2 ns (3 blocks). The testbench
+holds the block to exactly 650 ns at +100 ppm in every gather phase, to
+651 ns with the protection lanes waiting, and to an alarm just beyond the
+covered skew.
 
 Aligner
 -------
