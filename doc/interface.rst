@@ -318,8 +318,14 @@ Reset           What a reset of this domain alone does                 Minimum
 =============== ====================================================== ===========
 
 A reset shorter than its minimum may leave a crossing half reset and is
-not supported. ``rxN_rst_n`` and ``core_rst_n`` may assert and release at
-any time relative to any clock. The output ports are low while the core
+not supported. Every register outside the reset synchronizers takes its
+reset on a clock edge, so each minimum length counts time in which the
+clocks of the domain and of the domains it is paired with (the lane's rx
+clock and the core clock for ``rxN_rst_n``; the core clock, every running
+rx clock and ``hclk`` for ``core_rst_n``) are running. A lane whose
+recovered clock starts only after its reset has ended must be reset again
+once its clock runs. ``rxN_rst_n`` and ``core_rst_n`` may assert and
+release at any time relative to the clocks. The output ports are low while the core
 domain is in reset. No port takes a transfer while the logic behind it is
 in reset: ``hreadyout`` stays high and ``hresp`` OKAY during ``hresetn``
 (AMBA), and the lane inputs are ignored while their rx domain is in
