@@ -150,8 +150,19 @@ set_max_delay -ignore_clock_latency 1200 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # Scan ports
-# With scan_en held at 0 the chains carry no data in this mode; the shift
-# mode's constraints time them.
-set_false_path -from [get_ports scan_in*]
-# Scan outputs in this mode only repeat functional registers
-set_false_path -to [get_ports scan_out*]
+# Chain k runs in one domain: chains 0 to 3 in rx_clk0 to rx_clk3, 4 to 13
+# in core_clk, 14 and 15 in hclk. In this mode scan_en holds the scan
+# inputs off, and a scan output repeats the last register of its chain, so
+# both count from that chain's clock with no budget of their own.
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain < 4} {
+    set chain_clock rx_clk$chain
+  } elseif {$chain < 14} {
+    set chain_clock core_clk
+  } else {
+    set chain_clock hclk
+  }
+  set outside [at_mean_arrival $chain_clock]
+  set_input_delay {*}$outside 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside 0 [get_ports "scan_out\[$chain\]"]
+}
