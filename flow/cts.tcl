@@ -65,6 +65,7 @@ proc tree_port {net} {
 
 # Each SRAM takes the leaf net of the nearest register on its own clock.
 set registers {}
+set sram_leaves {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lappend registers $inst
@@ -90,8 +91,24 @@ foreach entry $sram_pins {
     utl::error FLW 60 "No leaf of the $port tree for [[$pin getInst] getName]"
   }
   $pin connect $best
+  lappend sram_leaves $best
   puts $report [format "%-44s %-28s %6.1f um" [[$pin getInst] getName] [$best getName] \
                   [ord::dbu_to_microns $best_distance]]
+}
+
+# An SRAM clock pin loads its leaf some 25 fF, as much as fifty registers,
+# which slowed the edges at that leaf's registers past the 60 ps limit. The
+# buffer that drives such a leaf is made the strongest of the tree's kind.
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach net [lsort -unique $sram_leaves] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        $driver swapMaster $strong
+      }
+    }
+  }
 }
 
 # Latency at the slow corner over the register and SRAM clock pins of a clock
