@@ -429,6 +429,27 @@ difference. ``EB_DEPTH`` is 12 although the count alone would call for 6,
 because the capacity alarm needs the entries (see the elastic buffer
 above). The run records in runs/ give the counts of each run.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 14ba47b, with ``EB_DEPTH`` = 12. From there
+on every change to the RTL needs a reason from a report, a review or a
+failing test, named in its commit. The outline frozen with it comes from
+52% utilization of the synthesized netlist (63,205 cells, 10,772 um2 of
+cells and 12,640 um2 of SRAMs), rounded up to the 4.32 um grid:
+
+============================== ==========================
+Figure                         Value
+============================== ==========================
+Bounding box                   177.12 um by 354.24 um
+Notch (north-east quarter)     88.56 um by 177.12 um
+L area                         47,057 um2
+Box area (die_area_um2)        62,743 um2
+============================== ==========================
+
+The sign-off configuration holds the box area as a goal, so that a later
+outline cannot grow unnoticed.
+
 Test
 ----
 
