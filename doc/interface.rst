@@ -324,8 +324,10 @@ clocks of the domain and of the domains it is paired with (the lane's rx
 clock and the core clock for ``rxN_rst_n``; the core clock, every running
 rx clock and ``hclk`` for ``core_rst_n``) are running. A lane whose
 recovered clock starts only after its reset has ended must be reset again
-once its clock runs. ``rxN_rst_n`` and ``core_rst_n`` may assert and
-release at any time relative to the clocks. The output ports are low while the core
+once its clock runs. A lane whose rx clock does not run at all is held
+out of service while its reset is asserted, through the asynchronous
+assertion of its reset synchronizer. ``rxN_rst_n`` and ``core_rst_n`` may
+assert and release at any time relative to the clocks. The output ports are low while the core
 domain is in reset. No port takes a transfer while the logic behind it is
 in reset: ``hreadyout`` stays high and ``hresp`` OKAY during ``hresetn``
 (AMBA), and the lane inputs are ignored while their rx domain is in
