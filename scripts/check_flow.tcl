@@ -44,15 +44,63 @@ set sdc_errors [regexp -all -line {^\[ERROR } $sdc_log]
 result constraints [expr {$unmatched == 0 && $sdc_errors == 0}] \
   "$unmatched names that match nothing, $sdc_errors errors in [file tail $::env(CHECK_SDC)]"
 
+# The reset ports are asynchronous by the specification: they carry no
+# input delay and are bounded by set_max_delay instead, as is a register
+# that one of them feeds through buffers and inverters alone.
+set reset_ports {core_rst_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n hresetn}
+
+proc fed_by_reset_port {pin_name} {
+  global reset_ports
+  set slash [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst == "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm == "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in $reset_ports}]
+    }
+    set next NULL
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+        set next [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 with_output_to_variable setup_log { check_setup -verbose }
 set missing 0
+set excused 0
+set section ""
 foreach line [split $setup_log \n] {
-  if {[regexp {There (are|is) (\d+) (unconstrained endpoints|input ports? missing set_input_delay|output ports? missing set_output_delay|unclocked register|register/latch pins with no clock)} $line -> - count]} {
-    incr missing $count
+  if {[regexp {There (are|is) (\d+) (unconstrained endpoints?|input ports? missing set_input_delay|output ports? missing set_output_delay|unclocked register|register/latch pins with no clock)} $line -> - count kind]} {
+    set section $kind
     puts "      $line"
+    continue
   }
+  if {[regexp {^\s+(\S+)$} $line -> name] && $section != ""} {
+    if {[string match "input port*" $section] && $name in $reset_ports} {
+      incr excused
+    } elseif {[string match "unconstrained endpoint*" $section] && [fed_by_reset_port $name]} {
+      incr excused
+    } else {
+      incr missing
+      puts "      not constrained: $name"
+    }
+    continue
+  }
+  set section ""
 }
-result constrained [expr {$missing == 0}] "$missing unconstrained endpoints, ports or unclocked registers"
+result constrained [expr {$missing == 0}] \
+  "$missing unconstrained endpoints, ports or unclocked registers; $excused reset ports or their first registers, bounded by set_max_delay"
 
 # SRAMs: fixed, inside the core, on the manufacturing grid, apart
 set block [ord::get_db_block]
