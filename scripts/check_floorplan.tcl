@@ -238,7 +238,8 @@ proc clock_root {net} {
 # the buffers and inverters that repair may have put on the way
 proc chain_next {net k} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
+  set seen [dict create [$net getName] 1]
+  for {set depth 0} {$depth < 40 && [llength $frontier] > 0} {incr depth} {
     set following {}
     foreach current $frontier {
       foreach iterm [$current getITerms] {
@@ -255,7 +256,8 @@ proc chain_next {net k} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] == "A" && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           set out [[$inst findITerm Y] getNet]
-          if {$out != "NULL"} {
+          if {$out != "NULL" && ![dict exists $seen [$out getName]]} {
+            dict set seen [$out getName] 1
             lappend following $out
           }
         }
