@@ -153,7 +153,7 @@ set_false_path -hold -from [get_ports hresetn]
 # Chain k runs in one domain: chains 0 to 3 in rx_clk0 to rx_clk3, 4 to 13
 # in core_clk, 14 and 15 in hclk. In this mode scan_en holds the scan
 # inputs off, and a scan output repeats the last register of its chain, so
-# both count from that chain's clock with no budget of their own.
+# both count from that chain's clock with a nominal 100 ps.
 for {set chain 0} {$chain < 16} {incr chain} {
   if {$chain < 4} {
     set chain_clock rx_clk$chain
@@ -163,6 +163,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set chain_clock hclk
   }
   set outside [at_mean_arrival $chain_clock]
-  set_input_delay {*}$outside 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside 0 [get_ports "scan_out\[$chain\]"]
+  set_input_delay {*}$outside -max 100 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max 100 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }

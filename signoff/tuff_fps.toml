@@ -33,6 +33,14 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "an AHB-Lite slave treats NONSEQ and SEQ alike, so only htrans[1] tells a transfer from IDLE or BUSY"
 
+# In functional mode the scan ports carry no data; the constraints time each
+# from its chain's clock with a nominal budget
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
