@@ -57,3 +57,39 @@ clocks           an SRAM clock pin (25 fF) slowed its leaf; those leaves get the
                  strongest buffer
 record           no runs/signoff.csv yet; the next run records it                     this file
 ================ =================================================================== =========
+
+Second run
+----------
+
+Commit 788b7be's RTL and configuration, on the layout of the flow run of
+03:17 (after the clock-leaf and scan-port fixes), about 66 minutes, with
+``--record``. The verdict was SIGNOFF FAIL with 27 checks passed and one
+failed::
+
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    10 of 10 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  clocks       25 of 25 items passed
+  PASS  slack        45 of 45 items passed
+  FAIL  sdc          23 of 25 items passed
+          fail input_delay/func: scan_in[0], ...: no [[timing.port]] gives input_ns
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+
+Figures: setup slack 64.0 ps at SS, hold slack 6.3 ps at FF, power 101.5
+mW, 18 exceptions over 5,832 endpoints. The rtl check rests 8 of 69,311
+compare points (the monitor's CRC partial sums) on 20,000 random cycles.
+The mutants check caught enough in both draws; the survivors left are a
+wait-to-restore case that the specification does not settle, a reset
+synchronizer stage released one edge early, the multiframe logic that
+needs 16 frames, and a reset of a register that a legal reset length
+always clears.
+
+The sdc failure was mended by a nominal 100 ps budget on the scan ports
+in functional mode, in the constraints and the configuration alike
+(commit after 788b7be). That changed the flow's input, so the layout was
+built again from the committed files; the layout, logic and timing checks
+were run again on it (third run, below). The flow is not bit-exact from
+run to run: the rebuilt layout has 77,930 placed cells against 79,509.
