@@ -422,7 +422,7 @@ Size
 
 The plan estimated about 26,000 synthesized and 50,000 placed cells. The
 trial synthesis gave 61,173 cells at ``EB_DEPTH`` = 8 and 63,217 at 12,
-and the routed design holds about 79,500 cells at 12, with about 7,000
+and the routed design holds 77,930 to 79,509 cells at 12, with about 7,000
 hold buffers and 1,150 clock buffers. The delay lines (about 6,500 cells
 a lane) and the register block (about 8,200) make most of the
 difference. ``EB_DEPTH`` is 12 although the count alone would call for 6,

@@ -59,15 +59,25 @@ the L outline's. A run's record is the .rst file named in its row.
      - 47,057
      - eb_depth.rst
    * - 5
-     - sign-off
+     - sign-off, whole
      - 12
-     - see record
-     - 
-     - 
-     - 
-     - 
+     - 64.0
+     - 0
+     - 6.3
+     - 0
+     - 0
      - 47,057
-     - signoff.rst
+     - signoff.rst (second run)
+   * - 6
+     - sign-off, rebuilt layout
+     - 12
+     - 63.6
+     - 0
+     - 3.8
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (third run)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with

@@ -93,3 +93,30 @@ in functional mode, in the constraints and the configuration alike
 built again from the committed files; the layout, logic and timing checks
 were run again on it (third run, below). The flow is not bit-exact from
 run to run: the rebuilt layout has 77,930 placed cells against 79,509.
+
+Third run
+---------
+
+The rebuilt layout (77,930 placed cells) of the committed constraints
+and flow, with ``--record`` and every check but the function group
+(lock, design, bench, coverage, gatesim and mutants), about 32 minutes.
+All 21 checks passed::
+
+  PASS  size, structure, equiv, rtl, crossings, placement, macros, grid
+  PASS  routing, power, ir, drc, lvs, corners, parasitics, electrical
+  PASS  slack        45 of 45 items passed
+  PASS  clocks       25 of 25 items passed
+  PASS  sdc          25 of 25 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  SIGNOFF PARTIAL tuff_fps (not signed off): 21 passed
+
+Figures: setup slack 63.6 ps at SS (func) and 5,797 ps (shift), hold
+slack 3.8 ps (func) and 6.9 ps (shift) at FF, clock skew 35.1 ps, clock
+latency 234 ps, clock slew at TT 47.9 ps, port skew 16.4 ps, power 101.6
+mW, IR drop 1.76% (12.3 mV), no router or DRC violation. The function
+checks passed in a run of their own on the same RTL and bench
+(``--only lock,design,bench,coverage,gatesim,mutants``): bench 20 of 20,
+coverage 3 of 3, gatesim 24 of 24, mutants 2 of 2. No single whole run
+has passed yet, so the block is not signed off; the next ``make signoff``
+is that run.
