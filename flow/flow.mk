@@ -79,3 +79,34 @@ $(ROUTE_PICTURE): flow/picture.tcl $(FLOW_DIR)/8_finish.odb
 .PHONY: route-picture
 route-picture: $(ROUTE_PICTURE)
 flow: route-picture
+
+# Hand-off views for the top level: GDS, abstract, timing models, netlist,
+# parasitics, the constraints of each mode and the Gray-bus report
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_VIEWS := $(HANDOFF_DIR)/tuff_fps.gds $(HANDOFF_DIR)/tuff_fps.v $(HANDOFF_DIR)/tuff_fps.lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tuff_fps_$(corner).lib)
+export HANDOFF_DIR
+
+$(HANDOFF_DIR)/tuff_fps.lef: flow/handoff.tcl flow/corners.tcl $(FLOW_DIR)/8_finish.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	$(PNR) $< > $(HANDOFF_DIR)/handoff.log 2>&1 || { tail -30 $(HANDOFF_DIR)/handoff.log; exit 1; }
+
+# A session for each corner, since with several corners loaded every model
+# would get the slow corner's clock-to-output delays
+$(HANDOFF_DIR)/tuff_fps_%.lib: flow/timing_model.tcl $(HANDOFF_DIR)/tuff_fps.lef
+	HANDOFF_CORNER=$* $(PNR) $< > $(HANDOFF_DIR)/timing_model_$*.log 2>&1 \
+	  || { tail -30 $(HANDOFF_DIR)/timing_model_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/tuff_fps.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/tuff_fps.v: $(FLOW_DIR)/8_finish.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.v $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS) gray-report
+	cp $(GRAY_REPORT) $(HANDOFF_DIR)/tuff_fps_gray_buses.rpt
+	ls -l $(HANDOFF_DIR)
