@@ -176,3 +176,8 @@ Faults found by the testbench
      - An rx reset alone cleared the rx pointers two core cycles before the core side saw the reset, and the core read one or two stale entries as new
      - An rx reset stops the writes at once; the rx pointers are cleared only once the core side is in reset too, seen through a synchronizer
      - elastic-buffer unit bench; bench ``workload`` and ``reset_lengths``
+   * - B-4
+     - low
+     - Protection selected for a working degrade, then protection degraded too; both degrades cleared in one core cycle (``SD_ENABLE`` written to 0) and the selector returned to working at once, without the wait-to-restore time. A mutant of that condition survived the sign-off mutant check, which showed the case untested
+     - The working group's degrade stays a cause for the wait to restore while protection is degraded as well
+     - bench ``switching``

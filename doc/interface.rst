@@ -167,7 +167,8 @@ means high BER on either of its lanes, while ``SD_ENABLE`` is set. A new
 signal fail or degrade counts only once it has lasted the hold-off time;
 one that clears counts as cleared at once. In revertive mode the selector
 waits the wait-to-restore time after the working group's signal fail or
-degrade clears before it returns from protection to working; a higher
+degrade clears before it returns from protection to working, also when
+the protection group's degrade clears in the same cycle; a higher
 request ends the wait. The selection never moves to a group that is not
 joined; a selected group that fails stays selected, with valid low, until
 a switch is allowed. Both output lanes change group in the same cycle,

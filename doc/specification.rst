@@ -306,7 +306,10 @@ present then; a condition that clears is dropped at once. In revertive
 mode, when the signal fail or degrade of the working group clears while
 protection is selected because of it, the selector starts the
 wait-to-restore timer and returns to working when it expires, unless a
-higher request comes first. The selector never moves the selection to a
+higher request comes first. The working group's degrade counts as that
+cause even while protection is degraded too, so a return after both
+degrades clear in the same cycle (``SD_ENABLE`` cleared, for example) also
+waits. The selector never moves the selection to a
 group that is not joined; a selected group that fails stays selected, with
 ``dmxM_valid`` low, until its hold-off expires and a joined group is
 available. Timers count ticks of a programmable prescaler.
