@@ -44,7 +44,10 @@ signoff-early: $(FLOW_DIR)/5_place.def
 
 # Every check of the sign-off command on the finished layout, then our own
 # checks of what it does not measure. Each step runs even if one before it
-# failed, and the target fails if any did.
+# failed, and the target fails if any did. The four-state run takes the
+# synthesized netlist with every input unknown at power-up, and the final
+# netlist with the test pins low from power-up, since its scan flops have
+# no asynchronous reset and an unknown scan_en keeps any reset from acting.
 SIGNOFF_OWN = clock-report gray-report slvt-share check-floorplan sim-four-state sim-scan
 
 signoff: gds
@@ -53,6 +56,8 @@ signoff: gds
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	done; \
+	$(MAKE) --no-print-directory sim-four-state FOUR_STATE_NETLIST=$(FLOW_DIR)/final.v \
+	  FOUR_STATE_DIR=build/sim_four_state_final FOUR_STATE_PLUSARGS=+test_pins_low || status=1; \
 	exit $$status
 
 # What every landing must pass
