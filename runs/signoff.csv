@@ -11,11 +11,11 @@ tuff_fps,core_area_um2,61599.9
 tuff_fps,die_area_um2,62743
 tuff_fps,excepted_endpoints,5832
 tuff_fps,exceptions,18
-tuff_fps,hold_slack_ns,0.003764
+tuff_fps,hold_slack_ns,0.006675
 tuff_fps,max_delays_ns,5.34118
 tuff_fps,period_ns,0.94118
 tuff_fps,power_mw,101.643
-tuff_fps,setup_slack_ns,0.06358
+tuff_fps,setup_slack_ns,0.093047
 tuff_fps,synth_cells,63205
 tuff_fps,timed_endpoints,93564
 tuff_fps,wire_length_um,619432
