@@ -1,0 +1,157 @@
+Tuff-FPS integration notes
+==========================
+
+Tuff-FPS is handed to the chip as a hardened flat block, one instance per
+protected 2x100G group. This note gives what the top level needs to place,
+supply, clock, time and test it. Ports, registers and reset behaviour are
+in the interface specification, and the design itself is in the
+specification.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final layout into
+``build/handoff``. The views are rebuilt from the committed sources and are
+not kept in the repository.
+
+============================== ======================================================
+File                           Contents
+============================== ======================================================
+``tuff_fps.gds``               the routed layout with fill, cells merged in
+``tuff_fps.lef``               abstract: pins, supply pins and blockages over the L
+``tuff_fps_SS.lib``,           timing model in functional mode at SS, TT and FF,
+``tuff_fps_TT.lib``,           each written in a session with that corner alone
+``tuff_fps_FF.lib``
+``tuff_fps.v``                 the final netlist, without fill and tap cells
+``tuff_fps.spef``              parasitics of the final layout
+``tuff_fps_func.sdc``,         the constraints of each mode, written after the clock
+``tuff_fps_shift.sdc``         tree with every port budget as a number
+``tuff_fps_gray_buses.rpt``    the Gray-bus report (each bit and the bit-to-bit skew
+                               of all eight pointer buses)
+============================== ======================================================
+
+The kit has one set of extraction rules, so the SPEF serves every corner.
+The SRAMs have typical timing views only, so every path through them in
+the timing models is an estimate, taken with a 10% derate.
+
+Outline and placement
+---------------------
+
+The block is an L in a box of 177.12 um by 354.24 um with its north-east
+quarter (88.56 um by 177.12 um) cut away for the FlexE demux. It is placed
+unrotated (R0). The LEF ``SIZE`` is the bounding box, because the kit's
+technology LEF has no overlap layer, but the blockages on every layer
+cover only the L. The top's floorplan must therefore allow the demux to
+sit inside the block's box, in the notch, and should check the overlap
+against the blockages rather than the box.
+
+============================== ===================== =========================================
+Edge                           Layer                 Pins
+============================== ===================== =========================================
+West                           M4                    the four lanes, north to south 0, 2, 1, 3,
+                                                     each with its clock and reset in the
+                                                     middle of its quarter
+Notch, west edge (x = 88.56)   M4                    ``dmx0_valid``, ``dmx0_frame``,
+                                                     ``dmx0_data``, northwards
+Notch, south edge (y = 177.12) M5                    ``dmx1_valid``, ``dmx1_frame``,
+                                                     ``dmx1_data``, eastwards
+Inside corner                  M5 and M4             ``core_clk``, ``core_rst_n``
+South edge, east part          M5                    AHB-Lite, ``hclk``, ``hresetn``, scan and
+                                                     test ports
+============================== ===================== =========================================
+
+Pins on the notch edges stop 0.1 um short of the notch so that the top's
+wires to the demux keep the end-of-line spacing.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M8 and M9, straps 1.6 um wide at a 21.6 um
+pitch in both layers over the whole L. Signals use M1 to M7 only, so the
+top can route over the block on M8 and M9 only where it extends the
+block's own straps. The static IR drop inside the block, fed at its M9
+pins with the SRAMs at 3.0 mW (256x128) and 0.8 mW (256x32) and the logic
+at the workload's activity, is 1.57% (11.0 mV) per rail. The specification
+allows 3% per rail in all, so the top's grid may drop at most 1.4% up to
+the block's M9 pins.
+
+Clocks and resets
+-----------------
+
+The six clock trees are built to one insertion target, so the registers
+of every domain see their clock at about the same delay from its pin:
+234 to 271 ps at SS, with 31.5 ps of skew in core_clk. The timing models carry
+the clock tree delay of each clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path``), and the top balances its own clock tree to the
+demux against that figure.
+
+The port budgets of the constraints count from the mean arrival of the
+clock at the port registers. They are those of the specification:
+
+================================ ================= ===============
+Ports                            Input delay       Output delay
+================================ ================= ===============
+``rxN_data``, ``rxN_status``     550 ps (rx_clkN)
+``dmxM_*``                                         380 ps, 4 fF
+AHB-Lite inputs and outputs      1.2 ns (hclk)     1.1 ns (hclk)
+``scan_in``, ``scan_out`` (func) 100 ps            100 ps
+================================ ================= ===============
+
+The resets are asynchronous at their pins and synchronized inside. Their
+minimum lengths and what each does alone are in the interface
+specification.
+
+The timing models are written without a driving cell on the inputs. With
+one, the driving cell's delay on the clock pin would be counted into
+every arc of the model, and the top would read hold at the ports better
+than it is. Exceptions with ``-through`` or ``-to`` are left out of the
+models, which can only make them tighter.
+
+Hold at the ports is thin. The worst hold slack at FF in functional mode
+is 6.7 ps, from ``rx2_status[0]`` to its input register, and the other
+lane inputs follow within a few picoseconds; in shift mode it is 8.2 ps.
+These paths count from a minimum input delay of 0 ps, so the top must
+deliver the lane inputs no earlier than that after the clock at the
+block's registers.
+
+Demux timing
+------------
+
+The demux assumes a fixed offset. From an advance of a delay line's read
+pointer to the demux port the latency is three core cycles, within the
+six that the demux allows. ``dmxM_valid`` is high in about three cycles
+of four at the line rate, and the frame start of every released frame is
+in block 0 of its cycle.
+
+Scan
+----
+
+The block has sixteen scan chains, each in one clock domain, stitched by
+placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan
+flop has only an inverted output, so each link of a chain inverts, and a
+chain's output is its input inverted once for each register it passes.
+
+===== ============ ========== =========================================
+Chain Domain       Registers  Note
+===== ============ ========== =========================================
+0     rx_clk0      1,821
+1     rx_clk1      1,821
+2     rx_clk2      1,821
+3     rx_clk3      1,821
+4-13  core_clk     1,406 to
+                   1,407
+14    hclk         608
+15    hclk         609
+===== ============ ========== =========================================
+
+In shift mode all six roots take the scan clock at 100 MHz, ``scan_en``
+is high, and ``test_mode`` is high so that the reset synchronizers are
+bypassed and the resets are driven from their pins. The ten registers of
+the five reset synchronizers have an asynchronous reset, for which the kit
+has no scan flop, so they stay out of the chains. In functional mode
+``scan_en`` and ``test_mode`` must be held low, and they must already be
+low while the resets are asserted after power-up. The scan flops have no
+asynchronous reset, so every reset acts through the flop's data input,
+which an unknown ``scan_en`` takes away. A four-state run of the final
+netlist with the test pins unknown during reset leaves the bus outputs
+unknown for good, and passes with them low from power-up.
