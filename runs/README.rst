@@ -78,6 +78,36 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (third run)
+   * - 7
+     - sign-off, make signoff from a clean checkout
+     - 12
+     - 63.6
+     - 0
+     - 3.8
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (fourth run)
+   * - 8
+     - sign-off, make signoff, selector change
+     - 12
+     - 93.0
+     - 0
+     - 6.7
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (fifth run)
+   * - 9
+     - sign-off, make signoff, final code: SIGNOFF PASS
+     - 12
+     - 93.0
+     - 0
+     - 6.7
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (sixth run)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with

@@ -117,6 +117,153 @@ latency 234 ps, clock slew at TT 47.9 ps, port skew 16.4 ps, power 101.6
 mW, IR drop 1.76% (12.3 mV), no router or DRC violation. The function
 checks passed in a run of their own on the same RTL and bench
 (``--only lock,design,bench,coverage,gatesim,mutants``): bench 20 of 20,
-coverage 3 of 3, gatesim 24 of 24, mutants 2 of 2. No single whole run
-has passed yet, so the block is not signed off; the next ``make signoff``
-is that run.
+coverage 3 of 3, gatesim 24 of 24, mutants 2 of 2.
+
+Fourth run: make signoff from a clean checkout
+----------------------------------------------
+
+``make signoff`` on a fresh clone of commit bcc4e7c with an empty build
+folder and an empty HOME: synthesis, the layout flow to GDS (about three
+minutes), the whole sign-off run and the project's own checks, 45 minutes
+in all, exit 0. The verdict was SIGNOFF PASS::
+
+  PASS  lock, size, structure, design, bench, coverage, equiv, crossings
+  PASS  lvs, rtl, placement, electrical, parasitics, corners, slack, grid
+  PASS  macros, routing, power, drc, mutants, exceptions, constrained
+  PASS  clocks, sdc, gatesim, ir, goals, record
+  SIGNOFF PASS tuff_fps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks that follow it in ``make signoff`` all passed:
+
+================= ===========================================================
+Check             Result
+================= ===========================================================
+clock-report      PASS in both modes at SS, TT and FF; worst skew 23.7 ps
+                  (core_clk) and 36.1 ps (scan_clk), insertion 263.8 ps at SS
+gray-report       PASS, worst bit 212.1 ps, worst bit-to-bit skew 28.0 ps
+slvt-share        PASS, 1.88% of 77,930 logic cells
+check-floorplan   PASS, 56.5% of the L
+sim-four-state    PASS, synthesized netlist, no unknown control output
+sim-scan          PASS, 16 chains flushed, 0 edges wrong
+================= ===========================================================
+
+The rebuilt layout is identical to the one of the third run (the same
+final DEF, byte for byte), so at a fixed thread count the flow repeats
+exactly. The 79,509 cells of the second run came from the constraints
+before the scan-port fix, not from a flow that wanders.
+
+The worst hold slack, 3.8 ps at FF in functional mode, is the path from
+``scan_in[3]`` with its nominal 0 ps minimum budget to the first register
+of its chain; in shift mode the same port has 6.9 ps.
+
+The mutants check passed both draws (90% of 30, 95% of 20 control
+mutants) with four survivors:
+
+======== ============================================ ==========================================
+Survivor Mutation                                     What followed
+======== ============================================ ==========================================
+4        the wait-to-restore cause ignores a          a new case in the switching run failed on
+         protection degrade                           the RTL, and the selector was mended
+                                                      (design review B-4)
+14       lane 0's rx reset synchronizer releases one  it changes only which word is the first
+         edge early                                   taken after an rx reset, which the
+                                                      interface specification leaves free; the
+                                                      lane regains frame lock before any of its
+                                                      blocks are output
+16       lane 1's multiframe change flag inverted     multiframe lock needs two OMF changes 16
+                                                      frames (1.7 ms) apart, too long for the
+                                                      sign-off list; ``make -C tb multiframe`` run
+                                                      on a copy with this mutation failed
+                                                      (LANE_STATUS 0xf1f1d1f1, lane 1 without
+                                                      multiframe lock)
+102      lane 1's delay-line input history not reset  the history shifts in values of the reset
+         (control draw)                               state during any legal reset, so it can
+                                                      differ only in the first three cycles after
+                                                      the reset, before a first entry can pass
+                                                      the elastic buffer and the monitor; this
+                                                      rests on reading the RTL, not on a proof
+======== ============================================ ==========================================
+
+
+Fifth run: the selector change
+------------------------------
+
+The wait-to-restore fix of commit a8612cf (design review B-4) changed the
+RTL after the freeze, so the layout was built again by ``make signoff``
+from a clean checkout of that commit. Synthesis gave 63,897 cells (63,205
+before) and the same outline, and the layout 79,054 placed cells. Every
+check passed but record::
+
+  FAIL  record       21 of 22 items passed
+          fail setup_slack_ns: 0.093047, recorded as 0.06358 (within 0.0188)
+  SIGNOFF FAIL tuff_fps (not signed off): 28 passed; failed: record
+
+Setup slack had grown by 29 ps, more than 2% of the period, so
+``signoff run --only slack --record`` renewed the slack figures in
+runs/signoff.csv from this layout (commit eff3127); the other recorded
+figures were within 2% and were kept. The project's own checks all
+passed on it:
+
+================= ===========================================================
+Check             Result
+================= ===========================================================
+clock-report      PASS in both modes at SS, TT and FF; worst skew 31.5 ps
+                  (core_clk) and 36.6 ps (scan_clk), insertion 270.5 ps at SS
+gray-report       PASS, worst bit 209.9 ps, worst bit-to-bit skew 30.9 ps
+slvt-share        PASS, 1.73% of 79,054 logic cells
+check-floorplan   PASS, 56.8% of the L
+sim-four-state    PASS, synthesized netlist
+sim-scan          PASS, 16 chains flushed, 0 edges wrong
+================= ===========================================================
+
+The mutants check caught 93.3% of its draw (95% of the control draw);
+survivors 14, 16 and 102 are those above, and survivor 4 is gone with the
+fix. The clock report's own slack lines, which read the flow's extraction
+rather than sign-off's, show a hold slack of -3.0 ps in shift mode at FF
+(sign-off: +8.2 ps) and +1.2 ps in functional mode at FF (sign-off:
++6.7 ps), so the two extractions differ by about 5 to 11 ps on the
+shortest paths. The report judges only skew and insertion.
+
+Sixth run: make signoff on the final code
+-----------------------------------------
+
+``make signoff`` on a fresh clone of commit eff3127 (the fifth run's RTL
+with the renewed record, the four-state run of the final netlist added to
+the target), with an empty build folder and an empty HOME. Synthesis and
+the layout repeated the fifth run exactly (the same netlist and final DEF,
+byte for byte). The verdict was SIGNOFF PASS, with every recorded figure
+compared::
+
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS tuff_fps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures: setup slack 93.0 ps at SS (func) and 5,781 ps (shift), hold
+slack 6.7 ps (func) and 8.2 ps (shift) at FF, clock skew 36.9 ps, clock
+latency 235 ps, clock slew at TT 48.7 ps, port skew 13.3 ps, power
+101.8 mW on the workload, IR drop 1.57% (11.0 mV), 79,054 placed cells,
+no router or DRC violation, coverage 98.9% of lines and 98.7% of
+branches, mutants 93.3% (control 95%). The worst hold paths are the lane
+inputs with their 0 ps minimum budget (``rx2_status[0]``, 6.7 ps). The
+survivors of the mutant draws are 14, 16 and 102, as in the fifth run.
+
+The whole target took 43 minutes and ended with exit 0. The project's
+own checks in it all passed, with the fifth run's figures:
+
+================= ===========================================================
+Check             Result
+================= ===========================================================
+clock-report      PASS in both modes at SS, TT and FF; worst skew 31.5 ps
+                  (core_clk) and 36.6 ps (scan_clk), insertion 270.5 ps at SS
+gray-report       PASS, worst bit 209.9 ps, worst bit-to-bit skew 30.9 ps
+slvt-share        PASS, 1.73% of 79,054 logic cells
+check-floorplan   PASS, 56.8% of the L
+sim-four-state    PASS, synthesized netlist from an unknown power-up, and
+                  final netlist with the test pins low from power-up
+sim-scan          PASS, 16 chains flushed, 0 edges wrong
+================= ===========================================================
+
+This run signs the block off. The four-state run of the final netlist was
+also seen to fail, once, with the test pins left unknown during reset
+(19 core and 854 of 854 hclk cycles with an unknown output). The
+off-list tests ``make -C tb covered`` (two misses, in signoff/pending) and
+``make -C tb multiframe`` are not part of the run.
