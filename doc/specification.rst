@@ -425,8 +425,9 @@ Size
 
 The plan estimated about 26,000 synthesized and 50,000 placed cells. The
 trial synthesis gave 61,173 cells at ``EB_DEPTH`` = 8 and 63,217 at 12,
-and the routed design holds 77,930 to 79,509 cells at 12, with about 7,000
-hold buffers and 1,150 clock buffers. The delay lines (about 6,500 cells
+and the routed design holds 77,930 to 79,509 cells at 12 (79,054 on the
+signed-off layout), with about 7,000 hold buffers and 1,150 clock
+buffers. The delay lines (about 6,500 cells
 a lane) and the register block (about 8,200) make most of the
 difference. ``EB_DEPTH`` is 12 although the count alone would call for 6,
 because the capacity alarm needs the entries (see the elastic buffer
@@ -452,6 +453,11 @@ Box area (die_area_um2)        62,743 um2
 
 The sign-off configuration holds the box area as a goal, so that a later
 outline cannot grow unnoticed.
+
+One change has been made since the freeze. Commit a8612cf keeps a working
+degrade as a cause for the wait to restore while protection is degraded
+too, because a new case of the switching run failed without it (design
+review B-4). Its netlist has 63,897 cells and gives the same outline.
 
 Test
 ----
