@@ -65,7 +65,7 @@ write_spef $handoff/tuff_fps.spef
 
 # Constraints
 # Each mode is written out after the tree, so that the port budgets stand
-# as numbers and need none of the helpers that the sources call.
+# as numbers and need none of the procedures that the sources call.
 set ::clock_tree_built 1
 foreach mode {func shift} {
   read_sdc -mode $mode constraints/tuff_fps_$mode.sdc
