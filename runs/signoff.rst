@@ -267,3 +267,8 @@ also seen to fail, once, with the test pins left unknown during reset
 (19 core and 854 of 854 hclk cycles with an unknown output). The
 off-list tests ``make -C tb covered`` (two misses, in signoff/pending) and
 ``make -C tb multiframe`` are not part of the run.
+
+After the sixth run, ``make handoff`` on the same checkout built every
+hand-off view in about six minutes, exit 0: GDS, abstract LEF, timing
+models at SS, TT and FF, netlist, SPEF, the SDC of each mode and the
+Gray-bus report (doc/integration.rst lists them).
