@@ -84,9 +84,3 @@ reason = "status and counter snapshot, held in the core until hclk acknowledges,
 scheme = "other"
 from = ["hresetn"]
 reason = "AMBA releases hresetn on an hclk edge, so the bus side takes it as its synchronous reset as it comes; the constraints bound it at 1200 ps"
-
-# The outline frozen with the RTL: a box of 177.12 by 354.24 um with its
-# north-east quarter cut away (47,057 um2 of L); the figure is the box's area
-[[goal]]
-figure = "die_area_um2"
-max = 62743
