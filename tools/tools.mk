@@ -53,3 +53,14 @@ $(EQ_RESULT): $(SYNTH_NETLIST) tools/tuff_fps.eq.yaml
 	sed "s|@LIBERTY@|$(EQ_LIBERTY)|; s|@THREADS@|$(THREADS)|" tools/tuff_fps.eq.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
 	touch $@
+
+# Presence of the team's tools, which no package manager brings
+TEAM_TOOLS = $(GATESYN) $(firstword $(PNR)) $(EQCHECK) poppy
+
+.PHONY: tools-check
+tools-check:
+	@status=0; \
+	for tool in $(TEAM_TOOLS); do \
+	  if command -v $$tool >/dev/null; then echo "found $$tool"; else echo "missing tool: $$tool"; status=1; fi; \
+	done; \
+	exit $$status
