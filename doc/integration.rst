@@ -75,8 +75,21 @@ at the workload's activity, is 1.57% (11.0 mV) per rail. The specification
 allows 3% per rail in all, so the top's grid may drop at most 1.4% up to
 the block's M9 pins.
 
-Clocks and resets
------------------
+SRAM power
+----------
+
+The twelve SRAMs (eight 256x128 and four 256x32, three in each lane's
+delay line) have no power data of their own beyond the kit's typical
+view. Sign-off counts each one at its Liberty's figure for the workload
+(about 3.0 mW each, 36.3 mW in all, nearly all of it internal power) and
+adds the specification's estimate of 3.0 mW for each 256x128 and 0.8 mW
+for each 256x32 (27.2 mW in all) on top. Of the 101.8 mW that the block
+draws on the workload, 63.5 mW is the SRAMs' share by that count. The
+figure is an estimate and most likely high, since the two parts overlap.
+The IR drop above is taken at that power.
+
+Clocks and port budgets
+-----------------------
 
 The six clock trees are built to one insertion target, so the registers
 of every domain see their clock at about the same delay from its pin:
@@ -97,9 +110,6 @@ AHB-Lite inputs and outputs      1.2 ns (hclk)     1.1 ns (hclk)
 ``scan_in``, ``scan_out`` (func) 100 ps            100 ps
 ================================ ================= ===============
 
-The resets are asynchronous at their pins and synchronized inside. Their
-minimum lengths and what each does alone are in the interface
-specification.
 
 The timing models are written without a driving cell on the inputs. With
 one, the driving cell's delay on the clock pin would be counted into
@@ -113,6 +123,52 @@ lane inputs follow within a few picoseconds; in shift mode it is 8.2 ps.
 These paths count from a minimum input delay of 0 ps, so the top must
 deliver the lane inputs no earlier than that after the clock at the
 block's registers.
+
+Modes
+-----
+
+The block has two modes, each with its own constraints. In functional
+mode ``test_mode`` and ``scan_en`` are held low, the six clocks run at
+their own periods, and the crossings between them are bounded by
+``set_max_delay`` rather than timed. In shift mode all six clock roots
+take the scan clock at 100 MHz, and ``scan_en`` and ``test_mode`` are
+high. The block is constrained in these two modes only.
+
+Reset sequencing
+----------------
+
+The resets are asynchronous at their pins and synchronized inside, except
+``hresetn``, which the bus releases on an ``hclk`` edge and which is timed
+as a bus input. Each reset has a minimum length, counted while the
+clocks of its domain and of the domains it is paired with are running:
+
+=============== =============== ================================================
+Reset           Minimum         Clocks that must run during it
+=============== =============== ================================================
+``rxN_rst_n``   20 ns           ``rx_clkN`` and ``core_clk``
+``core_rst_n``  20 ns           ``core_clk``, every running ``rx_clkN``, ``hclk``
+``hresetn``     4 ``hclk``      ``hclk``
+                cycles
+=============== =============== ================================================
+
+A power-up sequence that serves every case is:
+
+#. Hold every reset low, with ``test_mode`` and ``scan_en`` low, from
+   power-up.
+#. Start ``core_clk`` and ``hclk``, and each lane's recovered clock once
+   its PHY has one.
+#. Keep the resets low for at least the minimum lengths above after the
+   clocks run, then release ``core_rst_n`` and ``hresetn``, and each
+   ``rxN_rst_n`` once its clock is stable.
+#. Write the configuration over AHB-Lite. The register file sends it to
+   the core when the core is out of reset.
+
+A lane whose recovered clock stops or restarts must have its
+``rxN_rst_n`` asserted again for at least 20 ns while both its clock and
+``core_clk`` run. The other lanes and a running group carry on. After
+``hresetn`` alone the configuration returns to its reset values, so
+software must write it again. The interface specification, section
+Resets, gives what each reset does on its own.
 
 Demux timing
 ------------
@@ -144,6 +200,15 @@ Chain Domain       Registers  Note
 15    hclk         609
 ===== ============ ========== =========================================
 
+================== ===================== ======================================
+Pin                Functional mode       Shift mode
+================== ===================== ======================================
+``scan_en``        0                     1
+``test_mode``      0, from power-up      1, reset synchronizers bypassed
+``scan_in[15:0]``  not read by the logic chain inputs, one per chain
+``scan_out[15:0]`` toggle with the chains chain outputs
+================== ===================== ======================================
+
 In shift mode all six roots take the scan clock at 100 MHz, ``scan_en``
 is high, and ``test_mode`` is high so that the reset synchronizers are
 bypassed and the resets are driven from their pins. The ten registers of
@@ -155,3 +220,17 @@ asynchronous reset, so every reset acts through the flop's data input,
 which an unknown ``scan_en`` takes away. A four-state run of the final
 netlist with the test pins unknown during reset leaves the bus outputs
 unknown for good, and passes with them low from power-up.
+
+Figures that are estimates
+--------------------------
+
+The SRAMs have a typical view only, for every corner. The figures below
+rest on it and are estimates:
+
+* every path into or out of an SRAM at SS and FF, in the sign-off timing
+  and in the timing models, which carry the SRAMs' typical delays with a
+  10% derate;
+* the SRAMs' clock pin slew and the skew between the SRAMs and the core
+  registers at SS and FF;
+* the power on the workload and the SRAMs' share of it;
+* the static IR drop, which is taken at that power.
