@@ -206,7 +206,7 @@ Pin                Functional mode       Shift mode
 ``scan_en``        0                     1
 ``test_mode``      0, from power-up      1, reset synchronizers bypassed
 ``scan_in[15:0]``  not read by the logic chain inputs, one per chain
-``scan_out[15:0]`` last register of chain chain outputs
+``scan_out[15:0]`` its chain's last flop chain outputs
 ================== ===================== ======================================
 
 In shift mode all six roots take the scan clock at 100 MHz, ``scan_en``
