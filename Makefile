@@ -20,6 +20,10 @@ include tools/sim_scan.mk
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/tuff_fps.toml
 
+# Extra options of the whole run, such as --record after a change that
+# moves the recorded figures, or --release for the release bars
+SIGNOFF_FLAGS ?=
+
 .PHONY: all synth equivalence bench signoff-bench signoff-early signoff ci
 
 all: synth place
@@ -52,7 +56,7 @@ SIGNOFF_OWN = clock-report gray-report slvt-share check-floorplan sim-four-state
 
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	done; \
