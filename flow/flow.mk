@@ -110,3 +110,26 @@ $(HANDOFF_DIR)/tuff_fps.v: $(FLOW_DIR)/8_finish.odb
 handoff: $(HANDOFF_VIEWS) gray-report
 	cp $(GRAY_REPORT) $(HANDOFF_DIR)/tuff_fps_gray_buses.rpt
 	ls -l $(HANDOFF_DIR)
+
+# Trial of the abstract at the top level: the block in a small top with a
+# stand-in cell at every signal pin, routed by the detailed router
+TOP_TRIAL_DIR ?= build/top_trial
+TOP_TRIAL_LEF ?= $(HANDOFF_DIR)/tuff_fps.lef
+
+.PHONY: top-trial top-trial-negative
+top-trial: flow/top_trial.tcl $(TOP_TRIAL_LEF)
+	@mkdir -p $(TOP_TRIAL_DIR)
+	TOP_TRIAL_DIR=$(TOP_TRIAL_DIR) TOP_TRIAL_LEF=$(TOP_TRIAL_LEF) $(PNR) $< > $(TOP_TRIAL_DIR)/top_trial.log 2>&1; \
+	  status=$$?; \
+	  if test -s $(TOP_TRIAL_DIR)/top_trial.rpt; then cat $(TOP_TRIAL_DIR)/top_trial.rpt; else tail -30 $(TOP_TRIAL_DIR)/top_trial.log; fi; \
+	  test $$status -eq 0 && grep -q "^TOP TRIAL PASS" $(TOP_TRIAL_DIR)/top_trial.rpt
+
+# A stand-in moved off its wires after routing must count as one open net
+top-trial-negative: flow/top_trial.tcl $(TOP_TRIAL_LEF)
+	@mkdir -p $(TOP_TRIAL_DIR)_negative
+	! TOP_TRIAL_BREAK='rx0_data[0]' TOP_TRIAL_DIR=$(TOP_TRIAL_DIR)_negative TOP_TRIAL_LEF=$(TOP_TRIAL_LEF) \
+	  $(PNR) $< > $(TOP_TRIAL_DIR)_negative/top_trial.log 2>&1
+	sed -n '/^edge/,/^total/p' $(TOP_TRIAL_DIR)_negative/top_trial.rpt
+	awk '$$1 == "west" && $$4 == 1 {found = 1} $$1 == "total" && $$4 != 1 {found = 0} END {exit !found}' \
+	  $(TOP_TRIAL_DIR)_negative/top_trial.rpt
+	@echo "top-trial-negative: the moved stand-in was counted as an open net"
