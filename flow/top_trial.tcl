@@ -221,6 +221,14 @@ if {[info exists ::env(TOP_TRIAL_BREAK)]} {
 }
 
 # DRC markers by the edge they lie at
+proc category_markers {category} {
+  set markers [$category getMarkers]
+  foreach inner [$category getMarkerCategories] {
+    lappend markers {*}[category_markers $inner]
+  }
+  return $markers
+}
+
 set markers 0
 set markers_of_edge [dict create west 0 south 0 notch_west 0 notch_south 0 elsewhere 0]
 set marker_lines {}
@@ -228,7 +236,7 @@ foreach category [$block getMarkerCategories] {
   if {[$category getName] != "DRC"} {
     continue
   }
-  foreach marker [$category getAllMarkers] {
+  foreach marker [category_markers $category] {
     incr markers
     set box [$marker getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
