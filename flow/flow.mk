@@ -111,6 +111,23 @@ handoff: $(HANDOFF_VIEWS) gray-report
 	cp $(GRAY_REPORT) $(HANDOFF_DIR)/tuff_fps_gray_buses.rpt
 	ls -l $(HANDOFF_DIR)
 
+# A netlist grown past the utilization ceiling must stop the floorplan
+# before it writes a database
+OUTLINE_NEGATIVE_DIR ?= build/floorplan_negative
+
+.PHONY: floorplan-negative
+floorplan-negative: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) tests/cases/outline_grown_netlist.sed
+	@rm -rf $(OUTLINE_NEGATIVE_DIR)
+	@mkdir -p $(OUTLINE_NEGATIVE_DIR)/reports
+	sed -f tests/cases/outline_grown_netlist.sed $(FLOW_NETLIST) > $(OUTLINE_NEGATIVE_DIR)/grown.v
+	! cmp -s $(FLOW_NETLIST) $(OUTLINE_NEGATIVE_DIR)/grown.v
+	! FLOW_DIR=$(OUTLINE_NEGATIVE_DIR) FLOW_NETLIST=$(OUTLINE_NEGATIVE_DIR)/grown.v $(PNR) $< \
+	  > $(OUTLINE_NEGATIVE_DIR)/floorplan.log 2>&1
+	grep -E "cell area|utilization|outline" $(OUTLINE_NEGATIVE_DIR)/reports/floorplan.rpt
+	grep -q "FLW-0002" $(OUTLINE_NEGATIVE_DIR)/floorplan.log
+	test ! -e $(OUTLINE_NEGATIVE_DIR)/1_floorplan.odb
+	@echo "floorplan-negative: the grown netlist was refused"
+
 # Trial of the abstract at the top level: the block in a small top with a
 # stand-in cell at every signal pin, routed by the detailed router
 TOP_TRIAL_DIR ?= build/top_trial
