@@ -1,5 +1,5 @@
 # Floorplan and scan targets of a placed tuff_fps: outline, utilization,
-# keep-outs, pin sides, SRAM rows and orientation, scan chains and the
+# keep-outs, pin sides and ends, SRAM rows and orientation, scan chains and the
 # routing layers of the flow's settings. Reads the DEF named by
 # CHECK_DEF and prints one line per check; any failure ends in
 # "FLOORPLAN CHECK FAIL" and exit status 1.
@@ -202,6 +202,30 @@ foreach name {core_clk core_rst_n} {
 result pin_sides [expr {[llength $wrong] == 0 && $order_ok}] \
   [expr {[llength $wrong] ? "[llength $wrong] pins on a wrong edge, first [lrange $wrong 0 4]" : \
            "lanes west in order 0 2 1 3: $order_ok; dmx0 notch west, dmx1 notch south, AHB and test south, core clock at the corner"}]
+
+# Pin ends: every signal pin ends on the edge it sits at, the notch's
+# edges included
+set die_x0 [$die xMin]
+set die_y0 [$die yMin]
+set corner_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set corner_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set short_pins {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  set box [$bterm getBBox]
+  if {!([$box xMin] == $die_x0 || [$box yMin] == $die_y0
+        || ([$box xMax] == $corner_x && [$box yMin] >= $corner_y)
+        || ([$box yMax] == $corner_y && [$box xMin] >= $corner_x))} {
+    lappend short_pins [$bterm getName]
+  }
+}
+result pin_edges [expr {[llength $short_pins] == 0 && $signal_pins > 0}] \
+  [expr {[llength $short_pins] ? "[llength $short_pins] pins short of their edge, first [lrange $short_pins 0 4]" : \
+           "all $signal_pins signal pins end on the west, south or notch edges"}]
 
 # Scan chains: sixteen, from scan_in[k] to scan_out[k], one clock each,
 # covering every scan flop once, none ending on a synchronizer's first stage

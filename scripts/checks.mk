@@ -10,7 +10,8 @@ check-floorplan: $(CHECK_DEF)
 	  | tee $(FLOW_DIR)/reports/check_floorplan.rpt | grep -E "^(PASS|FAIL)|FLOORPLAN"
 	grep -q "^FLOORPLAN CHECK PASS" $(FLOW_DIR)/reports/check_floorplan.rpt
 
-# A placed DEF with one SRAM turned by 90 degrees must fail the check
+# A placed DEF with one SRAM turned by 90 degrees must fail the check, and
+# so must one with a notch pin 0.1 um short of its edge
 check-floorplan-negative: $(CHECK_DEF)
 	sed -f tests/cases/floorplan_rotated_sram.sed $(CHECK_DEF) > $(FLOW_DIR)/rotated_sram.def
 	! cmp -s $(CHECK_DEF) $(FLOW_DIR)/rotated_sram.def
@@ -18,6 +19,14 @@ check-floorplan-negative: $(CHECK_DEF)
 	  > $(FLOW_DIR)/reports/check_floorplan_negative.rpt 2>&1
 	grep -q "^FAIL  sram_orientation" $(FLOW_DIR)/reports/check_floorplan_negative.rpt
 	@echo "check-floorplan-negative: the turned SRAM was refused"
+	sed -f tests/cases/floorplan_short_pin.sed $(CHECK_DEF) > $(FLOW_DIR)/short_pin.def
+	! cmp -s $(CHECK_DEF) $(FLOW_DIR)/short_pin.def
+	! CHECK_DEF=$(FLOW_DIR)/short_pin.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/reports/check_floorplan_negative_pin.rpt 2>&1
+	grep "^FAIL  pin_edges" $(FLOW_DIR)/reports/check_floorplan_negative_pin.rpt
+	grep -q "^FAIL  pin_edges .* 1 pins short of their edge, first dmx0_valid" \
+	  $(FLOW_DIR)/reports/check_floorplan_negative_pin.rpt
+	@echo "check-floorplan-negative: the pin short of the notch was refused"
 
 CHECK_SDC ?= constraints/tuff_fps_func.sdc
 
