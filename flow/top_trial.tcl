@@ -43,10 +43,10 @@ set die_height [expr {$block_y + $block_height + 4.32}]
 $block setDieArea [odb::Rect die_box 0 0 [dbu $die_width] [dbu $die_height]]
 source $platform/openRoad/make_tracks.tcl
 
-set top [odb::dbInst_create $block $macro u_block]
-$top setOrient R0
-$top setLocation [dbu $block_x] [dbu $block_y]
-$top setPlacementStatus LOCKED
+set block_inst [odb::dbInst_create $block $macro u_block]
+$block_inst setOrient R0
+$block_inst setLocation [dbu $block_x] [dbu $block_y]
+$block_inst setPlacementStatus LOCKED
 
 # Stand-in cells
 # Each signal pin of the block gets a net and a buffer 2.5 um outside its
@@ -109,7 +109,7 @@ foreach mterm [$macro getMTerms] {
   $cell setLocation [dbu [expr {$site * $site_width}]] [dbu [expr {$row * $row_height}]]
   $cell setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
-  odb::dbITerm_connect [$top findITerm $name] $net
+  odb::dbITerm_connect [$block_inst findITerm $name] $net
   set pin [expr {[$mterm getIoType] == "INPUT" ? "Y" : "A"}]
   odb::dbITerm_connect [$cell findITerm $pin] $net
   dict lappend nets_of_edge $edge $net
@@ -213,7 +213,7 @@ if {[info exists ::env(TOP_TRIAL_BREAK)]} {
   }
   foreach iterm [$broken getITerms] {
     set inst [$iterm getInst]
-    if {$inst != $top} {
+    if {$inst != $block_inst} {
       lassign [$inst getLocation] x y
       $inst setLocation $x [expr {$y + [dbu [expr {2 * $row_height}]]}]
     }
