@@ -55,13 +55,22 @@ Notch, west edge (x = 88.56)   M4                    ``dmx0_valid``, ``dmx0_fram
                                                      ``dmx0_data``, northwards
 Notch, south edge (y = 177.12) M5                    ``dmx1_valid``, ``dmx1_frame``,
                                                      ``dmx1_data``, eastwards
-Inside corner                  M5 and M4             ``core_clk``, ``core_rst_n``
+Inside corner                  M5 and M4             ``core_clk`` on the notch's south edge and
+                                                     ``core_rst_n`` on its west edge, both
+                                                     within 4 um of the corner
 South edge, east part          M5                    AHB-Lite, ``hclk``, ``hresetn``, scan and
                                                      test ports
 ============================== ===================== =========================================
 
-Pins on the notch edges stop 0.1 um short of the notch so that the top's
-wires to the demux keep the end-of-line spacing.
+Every signal pin is a stub of one track's width (0.024 um) and 0.192 um
+long on the tracks of its layer, and ends exactly on its edge, the notch's
+edges included. The abstract's blockages cover the L up to its edges, pin
+stubs included, and nothing in the notch, so the top's wires reach each pin
+at the boundary without entering a blockage. ``make top-trial`` checks this
+with the abstract placed in a small top and a stand-in buffer 2.5 um
+outside every signal pin, all routed by the detailed router. It routed all
+947 pins, the 272 at the notch among them, with no DRC marker and no open
+net (run record *Notch pins at the top level*).
 
 Supply
 ------

@@ -395,8 +395,8 @@ Floorplan
 The outline is an L in a bounding box twice as tall as it is wide, with
 the north-east quarter notched out for the demux. The tall box keeps the
 84 um tall 256x128 macros unrotated, so their M4 rails cross vertical M5
-straps. The outline comes from 52% utilization of the trial netlist and is
-frozen at RTL freeze; its figures are in runs/.
+straps. The outline was sized from 52% utilization of the netlist and is
+frozen with the RTL (see `RTL freeze`_ for its figures).
 
 =============================== ===================================================
 Region                          Contents
@@ -420,6 +420,18 @@ block's supply pins. Lane data runs straight from the west edge to its
 output edge in each half, so no lane data and no Gray bus turns the inside
 corner.
 
+Each signal pin is a stub one track wide (0.024 um) and 0.192 um long, on
+the M4 tracks of a vertical edge or the M5 tracks of a horizontal one, and
+ends on its edge, the notch's two edges included. The floorplan blocks the
+notch on every layer, and the router takes that blockage for wide metal of
+no net: a pin that touches it is counted as a short and an end-of-line
+violation, although at the top the demux's wire continues the pin there.
+On M4 along the notch's west edge and on M5 along its south edge the
+blockage is therefore cut back around each pin end by 0.072 um, the
+spacing of those layers to wide metal. No wire of another net fits into
+such a gap. The abstract handed to the chip blocks the L alone and has no
+blockage in the notch.
+
 Size
 ----
 
@@ -440,7 +452,11 @@ The RTL is frozen at commit 14ba47b, with ``EB_DEPTH`` = 12. From there
 on every change to the RTL needs a reason from a report, a review or a
 failing test, named in its commit. The outline frozen with it comes from
 52% utilization of the synthesized netlist (63,205 cells, 10,772 um2 of
-cells and 12,640 um2 of SRAMs), rounded up to the 4.32 um grid:
+cells and 12,640 um2 of SRAMs). The box is W wide and 2W tall with its
+north-east quarter cut away, so the L covers 1.5 W^2. At 52% the netlist
+needed 45,023 um2, which gives W = 173.25 um, rounded up to 177.12 um
+(41 x 4.32 um). On that grid the halves of every side and the inside
+corner fall on the site, row and M4/M5 track grids.
 
 ============================== ==========================
 Figure                         Value
@@ -457,7 +473,23 @@ outline cannot grow unnoticed.
 One change has been made since the freeze. Commit a8612cf keeps a working
 degrade as a cause for the wait to restore while protection is degraded
 too, because a new case of the switching run failed without it (design
-review B-4). Its netlist has 63,897 cells and gives the same outline.
+review B-4). Its netlist has 63,897 cells and fills 49.8% of the L.
+
+The floorplan draws this box and notch as fixed numbers and does not derive
+them from the netlist, so a later netlist, an ECO's included, cannot move
+the outline, the pins or the SRAMs. It reports the utilization of the L by
+the netlist's cells and SRAMs in build/flow/reports/floorplan.rpt and
+stops with an error when that exceeds a ceiling of 52%. The ceiling is the
+utilization the outline was sized for, and the routes leave little room
+above it. At 49.8% the busiest gcell of the route stage's global route
+used 95% of what the detailed router can fill on the signed-off layout
+(commit eff3127), and 98% on the layout with the pins on the notch edges
+(run record *Notch pins at the top level*). If the wire demand grows in step with the
+utilization, that gcell is full between 50.8% and 52.4%. A netlist under
+the ceiling is therefore no proof of a clean route, and the route stage
+still stops on any gcell over capacity. ``make floorplan-negative`` gives
+the floorplan a netlist whose smallest flops and inverters are sized up, to
+53.1% of the L, and requires it to stop.
 
 Test
 ----

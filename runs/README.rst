@@ -108,8 +108,20 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (sixth run)
+   * - 10
+     - routed, hand-off, top-level trial of the notch pins
+     - 12
+     - 100.1
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 47,057
+     - notch_trial.rst
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with
 extracted parasitics (``make clock-report``); run 2's sign-off check of
 slack and electrical rules read 96.6 ps of setup and 5.4 ps of hold.
+Run 10's slack is that of the sign-off command's slack check on its
+layout.

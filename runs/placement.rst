@@ -35,12 +35,16 @@ Core margin                    1.08 um (four rows)
 
 Die and core are L polygons, not a box with the notch blocked. Rows,
 straps and cells then keep out of the notch without blockages, and the
-notch's edges are real edges of the block for the dmx pins. The router
-counts the notch as an obstruction. It reported an end-of-line and a
-short violation for each pin flush against the notch, and none once the
-pins stopped 0.1 um short of it. So the pins on the notch's two edges stand
-0.1 um inside it. This layout itself has not been routed. A fresh OpenROAD
-session read the placed DEF and passed check_placement.
+notch's edges are real edges of the block for the dmx pins. The floorplan
+puts an obstruction over the notch on every layer, and the router reported
+an end-of-line and a short violation for each pin flush against it, and
+none once the pins stopped 0.1 um short of it. In this run the pins on the
+notch's two edges therefore stood 0.1 um inside it. That left the top's
+router 0.1 um of the abstract's blockage to cross at each of them, so the
+pins now end on the edges, and the notch obstruction is cut back around
+each pin end instead (run record *Notch pins at the top level*). This
+layout itself has not been routed. A fresh OpenROAD session read the placed
+DEF and passed check_placement.
 
 SRAMs
 -----
