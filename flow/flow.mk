@@ -136,6 +136,7 @@ TOP_TRIAL_LEF ?= $(HANDOFF_DIR)/tuff_fps.lef
 .PHONY: top-trial top-trial-negative
 top-trial: flow/top_trial.tcl $(TOP_TRIAL_LEF)
 	@mkdir -p $(TOP_TRIAL_DIR)
+	@rm -f $(TOP_TRIAL_DIR)/top_trial.rpt
 	TOP_TRIAL_DIR=$(TOP_TRIAL_DIR) TOP_TRIAL_LEF=$(TOP_TRIAL_LEF) $(PNR) $< > $(TOP_TRIAL_DIR)/top_trial.log 2>&1; \
 	  status=$$?; \
 	  if test -s $(TOP_TRIAL_DIR)/top_trial.rpt; then cat $(TOP_TRIAL_DIR)/top_trial.rpt; else tail -30 $(TOP_TRIAL_DIR)/top_trial.log; fi; \
@@ -144,6 +145,7 @@ top-trial: flow/top_trial.tcl $(TOP_TRIAL_LEF)
 # A stand-in moved off its wires after routing must count as one open net
 top-trial-negative: flow/top_trial.tcl $(TOP_TRIAL_LEF)
 	@mkdir -p $(TOP_TRIAL_DIR)_negative
+	@rm -f $(TOP_TRIAL_DIR)_negative/top_trial.rpt
 	! TOP_TRIAL_BREAK='rx0_data[0]' TOP_TRIAL_DIR=$(TOP_TRIAL_DIR)_negative TOP_TRIAL_LEF=$(TOP_TRIAL_LEF) \
 	  $(PNR) $< > $(TOP_TRIAL_DIR)_negative/top_trial.log 2>&1
 	sed -n '/^edge/,/^total/p' $(TOP_TRIAL_DIR)_negative/top_trial.rpt
