@@ -110,3 +110,45 @@ $(HANDOFF_DIR)/tuff_fps.v: $(FLOW_DIR)/8_finish.odb
 handoff: $(HANDOFF_VIEWS) gray-report
 	cp $(GRAY_REPORT) $(HANDOFF_DIR)/tuff_fps_gray_buses.rpt
 	ls -l $(HANDOFF_DIR)
+
+# A netlist grown past the utilization ceiling must stop the floorplan
+# before it writes a database
+OUTLINE_NEGATIVE_DIR ?= build/floorplan_negative
+
+.PHONY: floorplan-negative
+floorplan-negative: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) tests/cases/outline_grown_netlist.sed
+	@rm -rf $(OUTLINE_NEGATIVE_DIR)
+	@mkdir -p $(OUTLINE_NEGATIVE_DIR)/reports
+	sed -f tests/cases/outline_grown_netlist.sed $(FLOW_NETLIST) > $(OUTLINE_NEGATIVE_DIR)/grown.v
+	! cmp -s $(FLOW_NETLIST) $(OUTLINE_NEGATIVE_DIR)/grown.v
+	! FLOW_DIR=$(OUTLINE_NEGATIVE_DIR) FLOW_NETLIST=$(OUTLINE_NEGATIVE_DIR)/grown.v $(PNR) $< \
+	  > $(OUTLINE_NEGATIVE_DIR)/floorplan.log 2>&1
+	grep -E "cell area|utilization|outline" $(OUTLINE_NEGATIVE_DIR)/reports/floorplan.rpt
+	grep -q "FLW-0002" $(OUTLINE_NEGATIVE_DIR)/floorplan.log
+	test ! -e $(OUTLINE_NEGATIVE_DIR)/1_floorplan.odb
+	@echo "floorplan-negative: the grown netlist was refused"
+
+# Trial of the abstract at the top level: the block in a small top with a
+# stand-in cell at every signal pin, routed by the detailed router
+TOP_TRIAL_DIR ?= build/top_trial
+TOP_TRIAL_LEF ?= $(HANDOFF_DIR)/tuff_fps.lef
+
+.PHONY: top-trial top-trial-negative
+top-trial: flow/top_trial.tcl $(TOP_TRIAL_LEF)
+	@mkdir -p $(TOP_TRIAL_DIR)
+	@rm -f $(TOP_TRIAL_DIR)/top_trial.rpt
+	TOP_TRIAL_DIR=$(TOP_TRIAL_DIR) TOP_TRIAL_LEF=$(TOP_TRIAL_LEF) $(PNR) $< > $(TOP_TRIAL_DIR)/top_trial.log 2>&1; \
+	  status=$$?; \
+	  if test -s $(TOP_TRIAL_DIR)/top_trial.rpt; then cat $(TOP_TRIAL_DIR)/top_trial.rpt; else tail -30 $(TOP_TRIAL_DIR)/top_trial.log; fi; \
+	  test $$status -eq 0 && grep -q "^TOP TRIAL PASS" $(TOP_TRIAL_DIR)/top_trial.rpt
+
+# A stand-in moved off its wires after routing must count as one open net
+top-trial-negative: flow/top_trial.tcl $(TOP_TRIAL_LEF)
+	@mkdir -p $(TOP_TRIAL_DIR)_negative
+	@rm -f $(TOP_TRIAL_DIR)_negative/top_trial.rpt
+	! TOP_TRIAL_BREAK='rx0_data[0]' TOP_TRIAL_DIR=$(TOP_TRIAL_DIR)_negative TOP_TRIAL_LEF=$(TOP_TRIAL_LEF) \
+	  $(PNR) $< > $(TOP_TRIAL_DIR)_negative/top_trial.log 2>&1
+	sed -n '/^edge/,/^total/p' $(TOP_TRIAL_DIR)_negative/top_trial.rpt
+	awk '$$1 == "west" && $$4 == 1 {found = 1} $$1 == "total" && $$4 != 1 {found = 0} END {exit !found}' \
+	  $(TOP_TRIAL_DIR)_negative/top_trial.rpt
+	@echo "top-trial-negative: the moved stand-in was counted as an open net"
