@@ -106,7 +106,87 @@ $(HANDOFF_DIR)/tuff_fps.v: $(FLOW_DIR)/8_finish.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/final.v $@
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS) gray-report
+.PHONY: handoff handoff-views
+handoff-views: $(HANDOFF_VIEWS) gray-report
 	cp $(GRAY_REPORT) $(HANDOFF_DIR)/tuff_fps_gray_buses.rpt
+
+handoff: handoff-check
 	ls -l $(HANDOFF_DIR)
+
+# Checks of the views, each read back in a fresh session. Every check runs
+# even if one before it failed, its verdict lines go to the summary, and
+# the target fails if any check failed or gave no verdict.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+HANDOFF_NEGATIVE_DIR ?= $(HANDOFF_DIR)/check_negative
+HANDOFF_SUMMARY ?= $(HANDOFF_DIR)/checks.rpt
+HANDOFF_GDS_SUMS ?= $(HANDOFF_DIR)/tuff_fps_gds.sha256
+HANDOFF_CHECK_RUN = HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR)
+
+# The GDS copy must be the file that sign-off judged: $(1) is the copy,
+# $(2) the checksum file
+define handoff_gds_check
+sha256sum $(FLOW_DIR)/final.gds $(1) > $(2) && cat $(2) && \
+  if test $$(cut -d' ' -f1 $(2) | sort -u | wc -l) -eq 1; \
+  then echo "PASS  gds                      $(1) equals $(FLOW_DIR)/final.gds"; \
+  else echo "FAIL  gds                      $(1) differs from $(FLOW_DIR)/final.gds"; false; fi
+endef
+
+.PHONY: handoff-check handoff-check-negative
+
+handoff-check: handoff-views
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_SUMMARY) $(HANDOFF_CHECK_DIR)/*.rpt $(HANDOFF_CHECK_DIR)/timing_flat_*.txt
+	@status=0; \
+	{ $(call handoff_gds_check,$(HANDOFF_DIR)/tuff_fps.gds,$(HANDOFF_GDS_SUMS)); } \
+	  > $(HANDOFF_CHECK_DIR)/gds.rpt 2>&1 || status=1; \
+	HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_RUN) scripts/handoff_abstract.tcl \
+	  > $(HANDOFF_CHECK_DIR)/abstract.log 2>&1 || status=1; \
+	HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_RUN) scripts/handoff_parasitics.tcl \
+	  > $(HANDOFF_CHECK_DIR)/parasitics.log 2>&1 || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CORNER=$$corner HANDOFF_VIEW=flat \
+	    $(HANDOFF_CHECK_RUN) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/timing_flat_$$corner.log 2>&1 \
+	    || { status=1; tail -5 $(HANDOFF_CHECK_DIR)/timing_flat_$$corner.log; }; \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CORNER=$$corner HANDOFF_VIEW=model \
+	    $(HANDOFF_CHECK_RUN) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/timing_model_$$corner.log 2>&1 \
+	    || status=1; \
+	done; \
+	for report in gds abstract parasitics $(addprefix timing_,$(HANDOFF_CORNERS)); do \
+	  file=$(HANDOFF_CHECK_DIR)/$$report.rpt; \
+	  if grep -q "^FAIL\|^PASS" $$file 2>/dev/null; then grep "^FAIL\|^PASS\|^NOTE\|^largest" $$file; \
+	  else echo "FAIL  $$report                 no verdict, see $(HANDOFF_CHECK_DIR)"; status=1; fi; \
+	done > $(HANDOFF_SUMMARY); \
+	cat $(HANDOFF_GDS_SUMS) >> $(HANDOFF_SUMMARY); \
+	grep -q "^FAIL" $(HANDOFF_SUMMARY) && status=1; \
+	if test $$status -eq 0; then echo "HANDOFF CHECK PASS"; else echo "HANDOFF CHECK FAIL"; fi >> $(HANDOFF_SUMMARY); \
+	cat $(HANDOFF_SUMMARY); \
+	exit $$status
+
+# Each check must refuse a bad view: a GDS copy with stray bytes, an abstract
+# with a pin gone and the box cut, a SPEF without its first net, and the slow
+# model passed off as the fast one.
+handoff-check-negative: $(HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF_NEGATIVE_DIR)
+	@mkdir -p $(HANDOFF_NEGATIVE_DIR)
+	cat $(HANDOFF_DIR)/tuff_fps.gds tests/cases/handoff_gds_stray_bytes.txt > $(HANDOFF_NEGATIVE_DIR)/tuff_fps.gds
+	! { $(call handoff_gds_check,$(HANDOFF_NEGATIVE_DIR)/tuff_fps.gds,$(HANDOFF_NEGATIVE_DIR)/gds.sha256); } \
+	  > $(HANDOFF_NEGATIVE_DIR)/gds.rpt 2>&1
+	grep -q "^FAIL  gds" $(HANDOFF_NEGATIVE_DIR)/gds.rpt
+	sed -f tests/cases/handoff_abstract_pin_gone.sed $(HANDOFF_DIR)/tuff_fps.lef > $(HANDOFF_NEGATIVE_DIR)/tuff_fps.lef
+	! HANDOFF_CHECK_DIR=$(HANDOFF_NEGATIVE_DIR) HANDOFF_LEF=$(HANDOFF_NEGATIVE_DIR)/tuff_fps.lef \
+	  $(HANDOFF_CHECK_RUN) scripts/handoff_abstract.tcl > $(HANDOFF_NEGATIVE_DIR)/abstract.log 2>&1
+	grep -q "^FAIL  size" $(HANDOFF_NEGATIVE_DIR)/abstract.rpt
+	grep -q "^FAIL  ports .* 1 ports without a pin (hready)" $(HANDOFF_NEGATIVE_DIR)/abstract.rpt
+	sed -f tests/cases/handoff_spef_net_gone.sed $(HANDOFF_DIR)/tuff_fps.spef > $(HANDOFF_NEGATIVE_DIR)/tuff_fps.spef
+	! HANDOFF_CHECK_DIR=$(HANDOFF_NEGATIVE_DIR) HANDOFF_SPEF=$(HANDOFF_NEGATIVE_DIR)/tuff_fps.spef \
+	  $(HANDOFF_CHECK_RUN) scripts/handoff_parasitics.tcl > $(HANDOFF_NEGATIVE_DIR)/parasitics.log 2>&1
+	grep -q "^FAIL  parasitics  *1 signal nets without parasitics" $(HANDOFF_NEGATIVE_DIR)/parasitics.rpt
+	sed -f tests/cases/handoff_slow_model_as_fast.sed $(HANDOFF_DIR)/tuff_fps_SS.lib > $(HANDOFF_NEGATIVE_DIR)/tuff_fps_FF.lib
+	HANDOFF_CHECK_DIR=$(HANDOFF_NEGATIVE_DIR) HANDOFF_CORNER=FF HANDOFF_VIEW=flat \
+	  $(HANDOFF_CHECK_RUN) scripts/handoff_timing.tcl > $(HANDOFF_NEGATIVE_DIR)/timing_flat_FF.log 2>&1
+	! HANDOFF_CHECK_DIR=$(HANDOFF_NEGATIVE_DIR) HANDOFF_CORNER=FF HANDOFF_VIEW=model \
+	  HANDOFF_MODEL=$(HANDOFF_NEGATIVE_DIR)/tuff_fps_FF.lib \
+	  $(HANDOFF_CHECK_RUN) scripts/handoff_timing.tcl > $(HANDOFF_NEGATIVE_DIR)/timing_model_FF.log 2>&1
+	grep -q "^FAIL  clock-to-output FF" $(HANDOFF_NEGATIVE_DIR)/timing_FF.rpt
+	grep "^FAIL\|^PASS" $(HANDOFF_NEGATIVE_DIR)/*.rpt
+	@echo "handoff-check-negative: every bad view was refused"
