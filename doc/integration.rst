@@ -34,6 +34,105 @@ The kit has one set of extraction rules, so the SPEF serves every corner.
 The SRAMs have typical timing views only, so every path through them in
 the timing models is an estimate, taken with a 10% derate.
 
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+After building the views, ``make handoff`` reads each of them back in a
+fresh session of the place-and-route tool and fails if any check fails.
+The verdicts are collected in ``build/handoff/checks.rpt`` and the full
+reports are written to ``build/handoff/check``.
+``make handoff-check-negative`` feeds every check a bad view from
+tests/cases and expects it to be refused.
+
+============== ================================================= =========================
+View           Check                                             Limit
+============== ================================================= =========================
+GDS            SHA-256 of the hand-off copy and of               equal
+               ``build/flow/final.gds``, the file that sign-off
+               judges, both kept in ``tuff_fps_gds.sha256``
+Abstract       size of the macro                                 the frozen box,
+                                                                 177.12 um by 354.24 um
+\              a pin for every port of the final netlist, and    none missing, none extra
+               no signal pin without a port
+\              each pin shape has a side on the boundary of the  every shape
+               L and lies inside it
+SPEF           read onto the hand-off netlist, drivers without   no signal net left
+               parasitics listed                                 unannotated
+Timing models  each model timed in a wrapper against the flat    2 ps for every port
+               block at its own corner                           check
+============== ================================================= =========================
+
+The SPEF check lets two kinds of net pass without parasitics: nets of the
+tie cells, and nets with a driver and no load, which the router leaves
+without a wire. The final netlist has 789 of the second kind, all on the
+inverted carry output of full adders.
+
+For the timing models, the wrapper is a netlist with the block's own ports
+around one instance of the model, so the same constraints apply to both
+views. The flat block is the hand-off netlist with the hand-off SPEF and
+the cell views of the same corner. Both views read the functional SDC of
+the hand-off without its ``set_driving_cell`` lines, as the models are
+written. The port budgets in that SDC count from one register's clock pin
+inside the block (``-reference_pin``), which a top that reads the model
+cannot see, so both views take them from the clock at the port instead.
+The wrapper also leaves out the commands that name the block's inner pins
+and cells. For every input the check takes the worst setup and hold slack
+for each capturing clock. For every output it takes the latest and the
+earliest arrival after the launching clock edge. The difference is taken
+as the slack the model gives over the flat block, so a positive
+difference means that the model is optimistic. In addition, the latest
+output of each model must match the flat block at the same corner, so
+that no view carries another corner's clock-to-output. The slow model
+passed off as the fast one (the negative case) fails there by 483 ps.
+
+The bound is 2 ps. Any error in the model goes straight into every port
+path that the top times through it, and hold at the ports is thin, with
+6.7 ps as the worst slack at FF in functional mode (sixth sign-off run). A model
+that is 2 ps optimistic still leaves that path 4.7 ps positive at the
+top. 2 ps is also a quarter of the 8 ps hold uncertainty of every clock.
+
+The figures come from ``make handoff-check`` at commit 6a9398d, on views
+built from commit f7529c1. There are 611 inputs with a setup and a hold
+check, and 321 outputs:
+
+======= ============== ============== ==================== ==================
+Corner  Setup, hold    Outputs        Latest output,       Result
+        (largest, ps)  (largest, ps)  model and flat (ps)
+======= ============== ============== ==================== ==================
+SS      0.01           1.36           983.36, 982.04       pass
+TT      0.01           0.80           672.01, 671.26       pass
+FF      0.04           0.74           500.79, 500.33       pass
+======= ============== ============== ==================== ==================
+
+The largest difference, 1.36 ps at ``hrdata[26]`` (SS), is on a latest
+output and is pessimistic. No check is more than 0.09 ps optimistic. Every
+model holds a check for every port check of the flat block, and no check
+that the flat block lacks.
+
+Both views are timed here by the place-and-route tool, which also wrote
+the models. ``make handoff-check-open-timer`` repeats the comparison at
+SS with OpenSTA on both sides. It takes about six minutes and stays
+outside ``make handoff``. There the models are up to 20.3 ps more
+pessimistic than the flat block on the AHB-Lite ports (hclk), and within
+0.52 ps on every other clock. No check is more than 0.15 ps optimistic.
+The two timers
+differ on the flat block itself, in the delays of cells with
+state-dependent arcs. On the path to ``hrdata[7]``, for example, an
+OA332x1 takes 86.5 ps in the place-and-route tool and 77.0 ps in OpenSTA.
+A top that reads the models in OpenSTA therefore sees those ports up to
+20 ps pessimistic.
+
+The abstract check fails on the present layout, and this finding is still
+open. 272 pin shapes stop 0.1 um short of the notch's edges: the 270 demux
+pins on the two notch edges, and ``core_clk`` and ``core_rst_n`` at the
+inside corner. Every other pin lies on the box's edge, and the size and
+the pin list pass. Until those pins reach the edge, ``make handoff``
+builds every view and then fails.
+
+No check reads back the SDC of the shift mode. The functional SDC is read
+by every timing session, and it sets loads on ports ``VDD`` and ``VSS``,
+which the final netlist does not have (two warnings).
+
 Outline and placement
 ---------------------
 

@@ -190,3 +190,22 @@ handoff-check-negative: $(HANDOFF_VIEWS)
 	grep -q "^FAIL  clock-to-output FF" $(HANDOFF_NEGATIVE_DIR)/timing_FF.rpt
 	grep "^FAIL\|^PASS" $(HANDOFF_NEGATIVE_DIR)/*.rpt
 	@echo "handoff-check-negative: every bad view was refused"
+
+# The same comparison at SS in OpenSTA, the timer of sign-off, outside
+# make handoff, because the flat session takes about six minutes there. The
+# models are written by the place-and-route tool's timer, and the two timers
+# part on the AHB-Lite ports (runs/handoff.rst), so this target fails as
+# things stand.
+HANDOFF_OPEN_TIMER_DIR ?= $(HANDOFF_DIR)/check_open_timer
+HANDOFF_STA ?= sta -no_init -no_splash -exit
+
+.PHONY: handoff-check-open-timer
+handoff-check-open-timer: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_OPEN_TIMER_DIR)
+	@rm -f $(HANDOFF_OPEN_TIMER_DIR)/*.rpt $(HANDOFF_OPEN_TIMER_DIR)/timing_flat_SS.txt
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(HANDOFF_OPEN_TIMER_DIR) HANDOFF_CORNER=SS HANDOFF_VIEW=flat \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF_OPEN_TIMER_DIR)/timing_flat_SS.log 2>&1
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(HANDOFF_OPEN_TIMER_DIR) HANDOFF_CORNER=SS HANDOFF_VIEW=model \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF_OPEN_TIMER_DIR)/timing_model_SS.log 2>&1; \
+	  status=$$?; sed -n '/^clock  /,/^$$/p' $(HANDOFF_OPEN_TIMER_DIR)/timing_SS.rpt; \
+	  grep "^FAIL\|^PASS\|^NOTE\|^largest" $(HANDOFF_OPEN_TIMER_DIR)/timing_SS.rpt; exit $$status

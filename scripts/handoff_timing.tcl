@@ -248,6 +248,23 @@ foreach row [lsort -real -decreasing -index 6 [lmap row $rows {linsert $row end 
   lappend table [format "%-22s %-9s %-6s %10.2f %10.2f %10.2f" {*}[lrange $row 0 5]]
 }
 
+# Largest difference by clock and kind of check
+say [format "%-9s %8s %8s %8s %8s" clock setup hold late early]
+foreach clock [lsort -unique [lmap row $rows {lindex $row 1}]] {
+  set columns {}
+  foreach check {setup hold late early} {
+    set values [lmap row $rows {expr {[lindex $row 1] eq $clock && [lindex $row 2] eq $check
+                                      ? abs([lindex $row 5]) : [continue]}}]
+    if {[llength $values]} {
+      lappend columns [format %.2f [tcl::mathfunc::max {*}$values]]
+    } else {
+      lappend columns -
+    }
+  }
+  say [format "%-9s %8s %8s %8s %8s" $clock {*}$columns]
+}
+say ""
+
 # Summary by kind of check
 set failures 0
 proc result {name ok detail} {
