@@ -1,0 +1,161 @@
+Hand-off checks
+===============
+
+Up to now, ``make handoff`` only wrote the views and listed them. Nothing
+read them back, so a timing model with another corner's delays, a SPEF
+that missed nets, or an abstract whose pins the top cannot reach would
+all have been handed off unnoticed. The target now reads every view back
+in a fresh session of the place-and-route tool (flow/flow.mk,
+``handoff-check``) and fails if a check fails. The scripts are
+scripts/handoff_timing.tcl, handoff_parasitics.tcl and
+handoff_abstract.tcl. The GDS copy is held to the signed-off file by its
+checksum. The views were built by ``make synth gds handoff`` at commit
+f7529c1, and the checks were run by ``make handoff`` at commit 763b327
+on those views. That run took 6 minutes, of which the checks took 11 s
+and the Gray-bus report, which the target remakes every time, most of the
+rest.
+
+Results
+-------
+
+===================== ========================================== ========
+Check                 Figure                                     Result
+===================== ========================================== ========
+GDS                   SHA-256 35173e05...dcd17ef for both         pass
+                      build/flow/final.gds and the copy
+Abstract, size        177.120 um by 354.240 um                   pass
+Abstract, ports       947 ports, 947 signal pins, none missing   pass
+Abstract, pin edges   272 shapes 0.100 um off the L's edge       fail
+SPEF                  81,727 nets, 0 signal nets unannotated     pass
+                      (789 unloaded nets without a wire)
+Timing model SS       largest difference 1.36 ps (bound 2)       pass
+Timing model TT       largest difference 0.80 ps                 pass
+Timing model FF       largest difference 0.74 ps                 pass
+===================== ========================================== ========
+
+The checksum file, build/handoff/tuff_fps_gds.sha256, for the record::
+
+  35173e05c513ab2d3159847f4699f1d073bfd3c7c6eb25cbd9f3d6617dcd17ef  build/flow/final.gds
+  35173e05c513ab2d3159847f4699f1d073bfd3c7c6eb25cbd9f3d6617dcd17ef  build/handoff/tuff_fps.gds
+
+From build/handoff/checks.rpt::
+
+  PASS  gds                      build/handoff/tuff_fps.gds equals build/flow/final.gds
+  PASS  size                     macro 177.120 x 354.240 um, frozen box 177.12 x 354.24 um
+  PASS  ports                    947 ports in the netlist, 947 signal pins, 0 ports without a pin, 0 pins without a port, 0 pins without a shape
+  FAIL  pin_edges                272 pin shapes off the edge of the L
+  PASS  parasitics               0 signal nets without parasitics, 0 partly annotated
+  PASS  setup SS                 611 checks, largest difference 0.01 ps (haddr[9] hclk), most optimistic +0.01 ps, bound 2.0
+  PASS  hold SS                  611 checks, largest difference 0.01 ps (rx0_data[76] rx_clk0), most optimistic +0.01 ps, bound 2.0
+  PASS  late SS                  321 checks, largest difference 1.36 ps (hrdata[26] hclk), most optimistic -0.09 ps, bound 2.0
+  PASS  early SS                 321 checks, largest difference 0.41 ps (dmx0_data[6] core_clk), most optimistic -0.01 ps, bound 2.0
+  PASS  clock-to-output SS       latest output 983.36 ps in the model, 982.04 ps flat
+  PASS  arcs SS                  0 flat port checks without a model check
+  largest difference at SS: 1.36 ps over 1864 port checks
+  largest difference at TT: 0.80 ps over 1864 port checks
+  largest difference at FF: 0.74 ps over 1864 port checks
+  HANDOFF CHECK FAIL
+
+Timing models
+-------------
+
+Each model is timed in a wrapper, a netlist with the block's ports around
+one instance of the model. The flat block is timed from the hand-off
+netlist, the SPEF and the cell views of the same corner. Both read the
+hand-off functional SDC without driving cells, with the port budgets taken
+from the clock ports, because the inner reference register cannot be seen
+through the model. For every input the check compares the worst setup
+and hold slack of each capturing clock. For every output it compares the
+latest and earliest arrival after the launching edge. Of the 1,864 port
+checks, setup and hold agree within 0.04 ps at every corner. The outputs
+agree within 1.36 ps, and that largest case, ``hrdata[26]`` at SS, is
+pessimistic. No check is more than 0.09 ps optimistic. The latest output
+is 983.36, 672.01 and 500.79 ps in the SS, TT and FF models, against
+982.04, 671.26 and 500.33 ps flat, so each view has its own corner's
+clock-to-output. The bound of 2 ps is derived in the integration notes
+(Hand-off views, Checks of the views). In short, it keeps the thinnest port hold path, 6.7 ps
+at FF, 4.7 ps positive at the top even with a model that is 2 ps
+optimistic.
+
+The same comparison in OpenSTA (``make handoff-check-open-timer``, SS
+only, six minutes for the flat session) fails the bound, and this stays
+listed as open:
+
+::
+
+  clock        setup     hold     late    early
+  core_clk      0.13     0.12     0.52     0.52
+  hclk         12.03    12.26    20.33    11.82
+  rx_clk0       0.11     0.14     0.22     0.35
+  rx_clk1       0.22     0.10     0.29     0.43
+  rx_clk2       0.11     0.11     0.10     0.22
+  rx_clk3       0.07     0.08     0.32     0.36
+
+  FAIL  setup SS                 611 checks, largest difference 12.03 ps (haddr[4] hclk), most optimistic +0.09 ps, bound 2.0
+  FAIL  hold SS                  611 checks, largest difference 12.26 ps (hwdata[5] hclk), most optimistic +0.15 ps, bound 2.0
+  FAIL  late SS                  321 checks, largest difference 20.33 ps (hrdata[7] hclk), most optimistic -0.00 ps, bound 2.0
+  FAIL  early SS                 321 checks, largest difference 11.82 ps (hrdata[5] hclk), most optimistic +0.02 ps, bound 2.0
+  PASS  clock-to-output SS       latest output 983.36 ps in the model, 981.63 ps flat
+  PASS  arcs SS                  0 flat port checks without a model check
+  largest difference at SS: 20.33 ps over 1864 port checks
+
+Every difference over 0.52 ps is on hclk, and all are pessimistic. The
+two timers differ on the flat block itself. On the path to ``hrdata[7]``
+(latest arrival 968.83 ps in the place-and-route tool, 949.27 ps in
+OpenSTA), the OA332x1 ``_087300_`` takes 86.53 ps against 76.98 ps and
+the AO32x1 ``_093676_`` 80.45 ps against 71.32 ps. These cells have
+state-dependent timing arcs. The models carry the place-and-route tool's
+figures, so a top that reads them in OpenSTA sees the AHB-Lite ports up
+to 20 ps pessimistic against sign-off's timer. Which of the two timers
+picks the right arc was not looked into.
+
+Abstract
+--------
+
+The abstract check fails on 272 pin shapes, and this is the known finding
+on the present layout. The 270 demux pins on the notch's west and south
+edges, with ``core_clk`` and ``core_rst_n`` at the inside corner, stop
+0.100 um short of the notch, as the abstract is now drawn. The first
+lines of build/handoff/check/abstract.rpt::
+
+  FAIL  pin_edges                272 pin shapes off the edge of the L, first core_clk M5 (90.528 176.828 90.552 177.020, 0.100 um off); core_rst_n M4 (88.268 179.088 88.460 179.112, 0.100 um off); dmx0_data[0] M4 (88.268 351.600 88.460 351.624, 0.100 um off)
+        off the edge: core_clk M5 (90.528 176.828 90.552 177.020, 0.100 um off)
+        off the edge: core_rst_n M4 (88.268 179.088 88.460 179.112, 0.100 um off)
+        off the edge: dmx0_data[0] M4 (88.268 351.600 88.460 351.624, 0.100 um off)
+
+The check makes no assumption about the inset. A shape passes when one of
+its sides lies on a segment of the L's boundary (the box with its 88.56 um
+by 177.12 um north-east quarter cut away) and the shape lies inside the L.
+Every other check passes, so these pins are all that keeps
+``make handoff`` from passing.
+
+Negative cases
+--------------
+
+``make handoff-check-negative`` passed. Each check refused its bad input
+from tests/cases:
+
+============================ ================================================
+Input                        Refused with
+============================ ================================================
+GDS copy with a line of      ``FAIL  gds``, checksums differ
+text appended
+abstract without ``hready``  ``FAIL  size`` (177.120 x 353.160 um) and
+and one row shorter          ``FAIL  ports``, 1 port without a pin (hready)
+SPEF without its first net   ``FAIL  parasitics``, 1 signal net (``_000001_``)
+the SS model named           ``FAIL`` on every kind of check, the latest
+``tuff_fps_FF``, read at FF  output 983.36 ps in the model against 500.33 ps
+                             flat, the earliest outputs up to 253.85 ps
+                             optimistic
+============================ ================================================
+
+Not checked
+-----------
+
+The shift mode's SDC is read back by no check. The functional SDC is read
+by every timing session, and it sets loads on ports ``VDD`` and ``VSS``,
+which the netlist does not have. Sign-off's own check of the GDS is not
+repeated here. The checksum only shows that the hand-off copy is the file
+it judged. The SPEF check tells only whether each net is annotated, not
+whether its values are right. The timing models cover functional mode
+only, as they are written.
