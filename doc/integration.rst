@@ -91,9 +91,9 @@ path that the top times through it, and hold at the ports is thin, with
 that is 2 ps optimistic still leaves that path 4.7 ps positive at the
 top. 2 ps is also a quarter of the 8 ps hold uncertainty of every clock.
 
-The figures come from ``make handoff-check`` at commit 6a9398d, on views
-built from commit f7529c1. There are 611 inputs with a setup and a hold
-check, and 321 outputs:
+The figures come from ``make handoff`` at commit 763b327, on views built
+from commit f7529c1 (run record Hand-off checks). There are 611 inputs
+with a setup and a hold check, and 321 outputs:
 
 ======= ============== ============== ==================== ==================
 Corner  Setup, hold    Outputs        Latest output,       Result
@@ -115,12 +115,11 @@ SS with OpenSTA on both sides. It takes about six minutes and stays
 outside ``make handoff``. There the models are up to 20.3 ps more
 pessimistic than the flat block on the AHB-Lite ports (hclk), and within
 0.52 ps on every other clock. No check is more than 0.15 ps optimistic.
-The two timers
-differ on the flat block itself, in the delays of cells with
-state-dependent arcs. On the path to ``hrdata[7]``, for example, an
-OA332x1 takes 86.5 ps in the place-and-route tool and 77.0 ps in OpenSTA.
-A top that reads the models in OpenSTA therefore sees those ports up to
-20 ps pessimistic.
+The two timers differ on the flat block itself. On the path to
+``hrdata[7]``, the difference lies in two cells with state-dependent
+arcs: an OA332x1 takes 86.5 ps in the place-and-route tool and 77.0 ps in
+OpenSTA, and an AO32x1 80.5 ps and 71.3 ps. A top that reads the models in
+OpenSTA therefore sees those ports up to 20 ps pessimistic.
 
 The abstract check fails on the present layout, and this finding is still
 open. 272 pin shapes stop 0.1 um short of the notch's edges: the 270 demux

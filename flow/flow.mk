@@ -194,8 +194,8 @@ handoff-check-negative: $(HANDOFF_VIEWS)
 # The same comparison at SS in OpenSTA, the timer of sign-off, outside
 # make handoff, because the flat session takes about six minutes there. The
 # models are written by the place-and-route tool's timer, and the two timers
-# part on the AHB-Lite ports (runs/handoff.rst), so this target fails as
-# things stand.
+# part on the AHB-Lite ports (run record Hand-off checks), so this target
+# fails as things stand.
 HANDOFF_OPEN_TIMER_DIR ?= $(HANDOFF_DIR)/check_open_timer
 HANDOFF_STA ?= sta -no_init -no_splash -exit
 
