@@ -116,7 +116,7 @@ outside ``make handoff``. There the models are up to 20.3 ps more
 pessimistic than the flat block on the AHB-Lite ports (hclk), and within
 0.52 ps on every other clock. No check is more than 0.15 ps optimistic.
 The two timers differ on the flat block itself. On the path to
-``hrdata[7]``, the difference lies in two cells with state-dependent
+``hrdata[7]``, most of the 19.6 ps lies in two cells with state-dependent
 arcs: an OA332x1 takes 86.5 ps in the place-and-route tool and 77.0 ps in
 OpenSTA, and an AO32x1 80.5 ps and 71.3 ps. A top that reads the models in
 OpenSTA therefore sees those ports up to 20 ps pessimistic.
