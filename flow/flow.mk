@@ -135,7 +135,8 @@ endef
 
 handoff-check: handoff-views
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@rm -f $(HANDOFF_SUMMARY) $(HANDOFF_CHECK_DIR)/*.rpt $(HANDOFF_CHECK_DIR)/timing_flat_*.txt
+	@rm -f $(HANDOFF_SUMMARY) $(HANDOFF_CHECK_DIR)/*.rpt $(HANDOFF_CHECK_DIR)/timing_flat_*.txt \
+	  $(HANDOFF_CHECK_DIR)/constraints_source_*.txt
 	@status=0; \
 	{ $(call handoff_gds_check,$(HANDOFF_DIR)/tuff_fps.gds,$(HANDOFF_GDS_SUMS)); } \
 	  > $(HANDOFF_CHECK_DIR)/gds.rpt 2>&1 || status=1; \
@@ -151,7 +152,15 @@ handoff-check: handoff-views
 	    $(HANDOFF_CHECK_RUN) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/timing_model_$$corner.log 2>&1 \
 	    || status=1; \
 	done; \
-	for report in gds abstract parasitics $(addprefix timing_,$(HANDOFF_CORNERS)); do \
+	for mode in func shift; do \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_MODE=$$mode HANDOFF_SDC_KIND=source \
+	    $(HANDOFF_CHECK_RUN) scripts/handoff_constraints.tcl > $(HANDOFF_CHECK_DIR)/constraints_source_$$mode.log 2>&1 \
+	    || { status=1; tail -5 $(HANDOFF_CHECK_DIR)/constraints_source_$$mode.log; }; \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_MODE=$$mode HANDOFF_SDC_KIND=handoff \
+	    $(HANDOFF_CHECK_RUN) scripts/handoff_constraints.tcl > $(HANDOFF_CHECK_DIR)/constraints_handoff_$$mode.log 2>&1 \
+	    || status=1; \
+	done; \
+	for report in gds abstract parasitics $(addprefix timing_,$(HANDOFF_CORNERS)) constraints_func constraints_shift; do \
 	  file=$(HANDOFF_CHECK_DIR)/$$report.rpt; \
 	  if grep -q "^FAIL\|^PASS" $$file 2>/dev/null; then grep "^FAIL\|^PASS\|^NOTE\|^largest" $$file; \
 	  else echo "FAIL  $$report                 no verdict, see $(HANDOFF_CHECK_DIR)"; status=1; fi; \
@@ -163,8 +172,9 @@ handoff-check: handoff-views
 	exit $$status
 
 # Each check must refuse a bad view: a GDS copy with stray bytes, an abstract
-# with a pin gone and the box cut, a SPEF without its first net, and the slow
-# model passed off as the fast one.
+# with a pin gone and the box cut, a SPEF without its first net, the slow
+# model passed off as the fast one, and a functional SDC whose port budgets
+# count from the ideal clock edge.
 handoff-check-negative: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_NEGATIVE_DIR)
 	@mkdir -p $(HANDOFF_NEGATIVE_DIR)
@@ -188,6 +198,14 @@ handoff-check-negative: $(HANDOFF_VIEWS)
 	  HANDOFF_MODEL=$(HANDOFF_NEGATIVE_DIR)/tuff_fps_FF.lib \
 	  $(HANDOFF_CHECK_RUN) scripts/handoff_timing.tcl > $(HANDOFF_NEGATIVE_DIR)/timing_model_FF.log 2>&1
 	grep -q "^FAIL  clock-to-output FF" $(HANDOFF_NEGATIVE_DIR)/timing_FF.rpt
+	sed -f tests/cases/handoff_sdc_budgets_unreferenced.sed $(HANDOFF_DIR)/tuff_fps_func.sdc \
+	  > $(HANDOFF_NEGATIVE_DIR)/tuff_fps_func.sdc
+	HANDOFF_CHECK_DIR=$(HANDOFF_NEGATIVE_DIR) HANDOFF_MODE=func HANDOFF_SDC_KIND=source \
+	  $(HANDOFF_CHECK_RUN) scripts/handoff_constraints.tcl > $(HANDOFF_NEGATIVE_DIR)/constraints_source_func.log 2>&1
+	! HANDOFF_CHECK_DIR=$(HANDOFF_NEGATIVE_DIR) HANDOFF_MODE=func HANDOFF_SDC_KIND=handoff \
+	  HANDOFF_SDC=$(HANDOFF_NEGATIVE_DIR)/tuff_fps_func.sdc \
+	  $(HANDOFF_CHECK_RUN) scripts/handoff_constraints.tcl > $(HANDOFF_NEGATIVE_DIR)/constraints_handoff_func.log 2>&1
+	grep -q "^FAIL  budgets func  *1866 port budgets, 1866 without" $(HANDOFF_NEGATIVE_DIR)/constraints_func.rpt
 	grep "^FAIL\|^PASS" $(HANDOFF_NEGATIVE_DIR)/*.rpt
 	@echo "handoff-check-negative: every bad view was refused"
 

@@ -1,0 +1,2 @@
+# Port budgets of the functional SDC without their reference register
+s/ -reference_pin \[get_pins {[^}]*}\]//
