@@ -67,7 +67,12 @@ write_spef $handoff/tuff_fps.spef
 # Each mode is written out after the tree, so that the port budgets stand
 # as numbers and need none of the procedures that the sources call.
 set ::clock_tree_built 1
-foreach mode {func shift} {
-  read_sdc -mode $mode constraints/tuff_fps_$mode.sdc
-  write_sdc -mode $mode -digits 3 $handoff/tuff_fps_$mode.sdc
-}
+read_sdc constraints/tuff_fps_func.sdc
+write_sdc -digits 3 $handoff/tuff_fps_func.sdc
+
+# A mode made by read_sdc -mode has no scene and is not timed, so its port
+# budgets find no register to count from. set_mode gives the timed mode
+# over to shift mode instead, and drops the functional constraints.
+set_mode shift
+read_sdc constraints/tuff_fps_shift.sdc
+write_sdc -digits 3 $handoff/tuff_fps_shift.sdc
