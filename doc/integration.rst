@@ -25,7 +25,7 @@ File                           Contents
 ``tuff_fps.v``                 the final netlist, without fill and tap cells
 ``tuff_fps.spef``              parasitics of the final layout
 ``tuff_fps_func.sdc``,         the constraints of each mode, written after the clock
-``tuff_fps_shift.sdc``         tree with every port budget as a number
+``tuff_fps_shift.sdc``         tree, each port budget counted from one register of it
 ``tuff_fps_gray_buses.rpt``    the Gray-bus report (each bit and the bit-to-bit skew
                                of all eight pointer buses)
 ============================== ======================================================
@@ -60,6 +60,9 @@ SPEF           read onto the hand-off netlist, drivers without   no signal net l
                parasitics listed                                 unannotated
 Timing models  each model timed in a wrapper against the flat    2 ps for every port
                block at its own corner                           check
+SDC, each mode read onto the hand-off netlist and SPEF at SS and   the block's own clocks,
+               FF, clocks and port budgets compared with the     no budget without a
+               block's own constraints                           register of the tree
 ============== ================================================= =========================
 
 The SPEF check lets two kinds of net pass without parasitics: nets of the
@@ -91,8 +94,8 @@ path that the top times through it, and hold at the ports is thin, with
 that is 2 ps optimistic still leaves that path 4.7 ps positive at the
 top. 2 ps is also a quarter of the 8 ps hold uncertainty of every clock.
 
-The figures come from ``make handoff`` at commit 763b327, on views built
-from commit f7529c1 (run record Hand-off checks). There are 611 inputs
+The figures come from ``make handoff`` at commit 58e25b6, on the layout
+built from commit f7529c1 (run record Hand-off checks). There are 611 inputs
 with a setup and a hold check, and 321 outputs:
 
 ======= ============== ============== ==================== ==================
@@ -128,9 +131,25 @@ inside corner. Every other pin lies on the box's edge, and the size and
 the pin list pass. Until those pins reach the edge, ``make handoff``
 builds every view and then fails.
 
-No check reads back the SDC of the shift mode. The functional SDC is read
-by every timing session, and it sets loads on ports ``VDD`` and ``VSS``,
-which the final netlist does not have (two warnings).
+The port budgets of the block's own constraints count from a register
+near the mean clock arrival of the tree, which the session that reads
+them picks. The SDC check therefore holds each hand-off SDC to the
+structure of those budgets, not to their slack. It also reports every
+port's slack against a fresh read of the block's own constraints on the
+same netlist. The two reads pick different registers, and the pessimism
+removed on the clock path that a port's register shares with the
+reference register differs with the pick. On the path to
+``dmx0_data[131]``, for example, 18.7 ps is removed with the hand-off
+SDC's register and 27.0 ps with the fresh read's. The largest difference
+is 9.27 ps in functional mode and 39.90 ps in shift mode. In shift mode
+the worst port hold slack is 11.52 ps with the hand-off SDC and 3.48 ps
+with the block's own constraints. A top that times the block flat with
+the hand-off SDC can therefore read hold at the ports up to 8 ps better
+than a fresh read of the block's own constraints would. This is still
+open.
+
+The functional and shift SDCs set loads on ports ``VDD`` and ``VSS``,
+which the final netlist does not have (two warnings when read).
 
 Outline and placement
 ---------------------

@@ -7,13 +7,15 @@ that missed nets, or an abstract whose pins the top cannot reach would
 all have been handed off unnoticed. The target now reads every view back
 in a fresh session of the place-and-route tool (flow/flow.mk,
 ``handoff-check``) and fails if a check fails. The scripts are
-scripts/handoff_timing.tcl, handoff_parasitics.tcl and
-handoff_abstract.tcl. The GDS copy is held to the signed-off file by its
-checksum. The views were built by ``make synth gds handoff`` at commit
-f7529c1, and the checks were run by ``make handoff`` at commit 763b327
-on those views. That run took 6 minutes, of which the checks took 11 s
-and the Gray-bus report, which the target remakes every time, most of the
-rest.
+scripts/handoff_timing.tcl, handoff_parasitics.tcl, handoff_abstract.tcl
+and handoff_constraints.tcl. The GDS copy is held to the signed-off file
+by its checksum. The layout was built by ``make synth gds handoff`` at
+commit f7529c1. The checks first ran by ``make handoff`` at commit
+763b327, and again at commit 58e25b6 after the shift-mode SDC was mended
+(below), which rebuilt the abstract, SPEF, SDCs and models from the same
+layout. The figures are from the second run unless noted. It took 9
+minutes: the views about 3, the Gray-bus report, which the target remakes
+every time, about 5, and the checks about 30 s.
 
 Results
 -------
@@ -31,6 +33,8 @@ SPEF                  81,727 nets, 0 signal nets unannotated     pass
 Timing model SS       largest difference 1.36 ps (bound 2)       pass
 Timing model TT       largest difference 0.80 ps                 pass
 Timing model FF       largest difference 0.74 ps                 pass
+SDC, func             6 clocks, 1,866 budgets from registers     pass
+SDC, shift            1 clock, 1,882 budgets from registers      pass
 ===================== ========================================== ========
 
 The checksum file, build/handoff/tuff_fps_gds.sha256, for the record::
@@ -54,6 +58,14 @@ From build/handoff/checks.rpt::
   largest difference at SS: 1.36 ps over 1864 port checks
   largest difference at TT: 0.80 ps over 1864 port checks
   largest difference at FF: 0.74 ps over 1864 port checks
+  PASS  clocks func              6 clocks (rx_clk0, rx_clk1, rx_clk2, rx_clk3, core_clk, hclk), 6 in the block's constraints
+  PASS  budgets func             1866 port budgets, 0 without a reference register, 6 reference registers, 0 not in the netlist
+  NOTE  slack func               largest slack difference 9.27 ps (dmx0_data[131] setup: 367.34 hand-off, 376.62 own)
+  NOTE  hold func                worst hold slack of the ports 3.65 ps hand-off, 2.62 ps own
+  PASS  clocks shift             1 clocks (scan_clk), 1 in the block's constraints
+  PASS  budgets shift            1882 port budgets, 0 without a reference register, 1 reference registers, 0 not in the netlist
+  NOTE  slack shift              largest slack difference 39.90 ps (scan_out[4] setup: 6317.68 hand-off, 6277.79 own)
+  NOTE  hold shift               worst hold slack of the ports 11.52 ps hand-off, 3.48 ps own
   HANDOFF CHECK FAIL
 
 Timing models
@@ -77,9 +89,9 @@ clock-to-output. The bound of 2 ps is derived in the integration notes
 at FF, 4.7 ps positive at the top even with a model that is 2 ps
 optimistic.
 
-The same comparison in OpenSTA (``make handoff-check-open-timer``, SS
-only, six minutes for the flat session) fails the bound, and this stays
-listed as open:
+The same comparison in OpenSTA (``make handoff-check-open-timer`` at
+commit 763b327 on the first run's views, SS only, six minutes for the flat
+session) fails the bound, and this stays listed as open:
 
 ::
 
@@ -108,6 +120,44 @@ state-dependent timing arcs. The models carry the place-and-route tool's
 figures, so a top that reads them in OpenSTA sees the AHB-Lite ports up
 to 20 ps pessimistic against sign-off's timer. Which of the two timers
 picks the right arc was not looked into.
+
+Constraints
+-----------
+
+The SDC check failed the shift mode at commit 763b327. None of the 1,882
+port budgets of the hand-off shift SDC named a reference register, so
+every budget counted from the ideal clock edge and missed the clock
+tree's latency, about 250 ps at SS. flow/handoff.tcl read the shift constraints with
+``read_sdc -mode shift``, which makes a mode without a scene. The timer
+does not time such a mode (warning STA-3373 in the session's log), so the
+budgets found no register to count from. The script now writes the
+functional SDC in the timed mode and then hands that mode over to shift
+with ``set_mode``, as flow/cts.tcl does. The layout is unchanged, and
+sign-off, which reads constraints/tuff_fps_shift.sdc itself, was not
+affected.
+
+======================================== ============== ============== ==============
+Shift mode, hand-off netlist and SPEF    SDC before     SDC after      Own
+                                         (763b327)      (58e25b6)      constraints
+======================================== ============== ============== ==============
+Budgets without a reference register     1,882 of 1,882 0 of 1,882     0
+Worst port setup slack (ps)              5,682.56       5,744.02       5,764.28
+Worst port hold slack (ps)               -203.23        11.52          3.48
+Largest slack difference to own (ps)     247.45         39.90          n/a
+======================================== ============== ============== ==============
+
+The differences that remain are not judged. They come from the choice of
+reference register, which every session that reads the block's own
+constraints makes afresh. A port's register shares part of its clock
+path with the reference register, and the pessimism removed on that
+shared part depends on the choice. For ``dmx0_data[131]`` (functional
+mode, SS), the hand-off SDC's register ``g_lane[2].u_delay_line.capture[152]``
+gives 18.73 ps, and the fresh read's ``g_lane[2].u_delay_line.buffer[322]``
+gives 26.95 ps, for 9.27 ps less slack with the hand-off SDC. In shift
+mode, where one register serves all six trees, the hand-off SDC reads the
+ports' worst hold 8.04 ps better than the block's own constraints do. This
+stays open for the constraints: a top that times the block flat with the
+hand-off SDC should not count on that 8 ps.
 
 Abstract
 --------
@@ -147,14 +197,15 @@ the SS model named           ``FAIL`` on every kind of check, the latest
 ``tuff_fps_FF``, read at FF  output 983.36 ps in the model against 500.33 ps
                              flat, the earliest outputs up to 253.85 ps
                              optimistic
+functional SDC without its   ``FAIL  budgets func``, 1,866 of 1,866 budgets
+reference registers          without a register, worst port hold -203.23 ps
 ============================ ================================================
 
 Not checked
 -----------
 
-The shift mode's SDC is read back by no check. The functional SDC is read
-by every timing session, and it sets loads on ports ``VDD`` and ``VSS``,
-which the netlist does not have. Sign-off's own check of the GDS is not
+Both SDCs set loads on ports ``VDD`` and ``VSS``, which the netlist does
+not have. Sign-off's own check of the GDS is not
 repeated here. The checksum only shows that the hand-off copy is the file
 it judged. The SPEF check tells only whether each net is annotated, not
 whether its values are right. The timing models cover functional mode
