@@ -90,9 +90,10 @@ passed off as the fast one (the negative case) fails there by 483 ps.
 
 The bound is 2 ps. Any error in the model goes straight into every port
 path that the top times through it, and hold at the ports is thin, with
-6.7 ps as the worst slack at FF in functional mode (sixth sign-off run). A model
-that is 2 ps optimistic still leaves that path 4.7 ps positive at the
-top. 2 ps is also a quarter of the 8 ps hold uncertainty of every clock.
+6.7 ps as the worst slack at FF in functional mode (sixth sign-off run).
+A model that is 2 ps optimistic still leaves that path 4.7 ps positive at
+the top. 2 ps is also a quarter of the 8 ps hold uncertainty of every
+clock.
 
 The figures come from ``make handoff`` at commit 58e25b6, on the layout
 built from commit f7529c1 (run record Hand-off checks). There are 611 inputs
