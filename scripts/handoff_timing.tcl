@@ -42,7 +42,7 @@ if {$view eq "flat"} {
   }
   read_liberty $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-    read_verilog $netlist
+  read_verilog $netlist
   link_design tuff_fps
   read_spef $handoff/tuff_fps.spef
 } elseif {$view eq "model"} {
