@@ -34,6 +34,7 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
 # cells hold a constant, and need no parasitics either.
 set open_pins 0
 set unloaded 0
+set passed {}
 set constants 0
 set nets {}
 foreach line [split $text "\n"] {
@@ -55,11 +56,13 @@ foreach line [split $text "\n"] {
   }
   if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
     incr unloaded
+    lappend passed "[get_full_name $net] (no load, driven by $name)"
     continue
   }
   set cell [expr {[string first / $name] > 0 ? [get_property [get_cells -of_objects $pin] ref_name] : ""}]
   if {[string match TIE* $cell]} {
     incr constants
+    lappend passed "[get_full_name $net] (constant from $cell)"
     continue
   }
   lappend nets [get_full_name $net]
@@ -81,5 +84,12 @@ say [format "%s  %-24s %d signal nets without parasitics, %d partly annotated%s"
        [expr {$ok ? "PASS" : "FAIL"}] parasitics [llength $nets] $partial \
        [expr {[llength $nets] ? ": [join [lrange $nets 0 9] {, }]" : ""}]]
 say [expr {$ok ? "PARASITICS CHECK PASS" : "PARASITICS CHECK FAIL"}]
+puts $report ""
+foreach net $nets {
+  puts $report "without parasitics: $net"
+}
+foreach net $passed {
+  puts $report "passed without parasitics: $net"
+}
 close $report
 exit [expr {$ok ? 0 : 1}]
