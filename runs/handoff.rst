@@ -89,9 +89,10 @@ clock-to-output. The bound of 2 ps is derived in the integration notes
 at FF, 4.7 ps positive at the top even with a model that is 2 ps
 optimistic.
 
-The same comparison in OpenSTA (``make handoff-check-open-timer`` at
-commit 763b327 on the first run's views, SS only, six minutes for the flat
-session) fails the bound, and this stays listed as open:
+The same comparison in OpenSTA (``make handoff-check-open-timer``, SS
+only, six minutes for the flat session) fails the bound, and this stays
+listed as open. It gave the same figures at commit 763b327 on the first
+run's views and at commit 18afa08 on the second's:
 
 ::
 
