@@ -15,7 +15,9 @@ commit f7529c1. The checks first ran by ``make handoff`` at commit
 (below), which rebuilt the abstract, SPEF, SDCs and models from the same
 layout. The figures are from the second run unless noted. It took 9
 minutes: the views about 3, the Gray-bus report, which the target remakes
-every time, about 5, and the checks about 30 s.
+every time, about 5, and the checks about 30 s. ``make handoff`` and
+``make handoff-check-negative`` at commit 7970519 gave the same verdicts
+and figures.
 
 Results
 -------
