@@ -25,7 +25,7 @@ File                           Contents
 ``tuff_fps.v``                 the final netlist, without fill and tap cells
 ``tuff_fps.spef``              parasitics of the final layout
 ``tuff_fps_func.sdc``,         the constraints of each mode, written after the clock
-``tuff_fps_shift.sdc``         tree with every port budget as a number
+``tuff_fps_shift.sdc``         tree, each port budget counted from one register of it
 ``tuff_fps_gray_buses.rpt``    the Gray-bus report (each bit and the bit-to-bit skew
                                of all eight pointer buses)
 ============================== ======================================================
@@ -33,6 +33,124 @@ File                           Contents
 The kit has one set of extraction rules, so the SPEF serves every corner.
 The SRAMs have typical timing views only, so every path through them in
 the timing models is an estimate, taken with a 10% derate.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+After building the views, ``make handoff`` reads each of them back in a
+fresh session of the place-and-route tool and fails if any check fails.
+The verdicts are collected in ``build/handoff/checks.rpt`` and the full
+reports are written to ``build/handoff/check``.
+``make handoff-check-negative`` feeds every check a bad view from
+tests/cases and expects it to be refused.
+
+============== ================================================= =========================
+View           Check                                             Limit
+============== ================================================= =========================
+GDS            SHA-256 of the hand-off copy and of               equal
+               ``build/flow/final.gds``, the file that sign-off
+               judges, both kept in ``tuff_fps_gds.sha256``
+Abstract       size of the macro                                 the frozen box,
+                                                                 177.12 um by 354.24 um
+\              a pin for every port of the final netlist, and    none missing, none extra
+               no signal pin without a port
+\              each pin shape has a side on the boundary of the  every shape
+               L and lies inside it
+SPEF           read onto the hand-off netlist, drivers without   no signal net left
+               parasitics listed                                 unannotated
+Timing models  each model timed in a wrapper against the flat    2 ps for every port
+               block at its own corner                           check
+SDC, each mode read onto the hand-off netlist and SPEF at SS and   the block's own clocks,
+               FF, clocks and port budgets compared with the     no budget without a
+               block's own constraints                           register of the tree
+============== ================================================= =========================
+
+The SPEF check lets two kinds of net pass without parasitics: nets of the
+tie cells, and nets with a driver and no load, which the router leaves
+without a wire. The final netlist has 789 of the second kind, all on the
+inverted carry output of full adders.
+
+For the timing models, the wrapper is a netlist with the block's own ports
+around one instance of the model, so the same constraints apply to both
+views. The flat block is the hand-off netlist with the hand-off SPEF and
+the cell views of the same corner. Both views read the functional SDC of
+the hand-off without its ``set_driving_cell`` lines, as the models are
+written. The port budgets in that SDC count from one register's clock pin
+inside the block (``-reference_pin``), which a top that reads the model
+cannot see, so both views take them from the clock at the port instead.
+The wrapper also leaves out the commands that name the block's inner pins
+and cells. For every input the check takes the worst setup and hold slack
+for each capturing clock. For every output it takes the latest and the
+earliest arrival after the launching clock edge. The difference is taken
+as the slack the model gives over the flat block, so a positive
+difference means that the model is optimistic. In addition, the latest
+output of each model must match the flat block at the same corner, so
+that no view carries another corner's clock-to-output. The slow model
+passed off as the fast one (the negative case) fails there by 483 ps.
+
+The bound is 2 ps. Any error in the model goes straight into every port
+path that the top times through it, and hold at the ports is thin, with
+6.7 ps as the worst slack at FF in functional mode (sixth sign-off run).
+A model that is 2 ps optimistic still leaves that path 4.7 ps positive at
+the top. 2 ps is also a quarter of the 8 ps hold uncertainty of every
+clock.
+
+The figures come from ``make handoff`` at commit 58e25b6, on the layout
+built from commit f7529c1 (run record Hand-off checks). There are 611 inputs
+with a setup and a hold check, and 321 outputs:
+
+======= ============== ============== ==================== ==================
+Corner  Setup, hold    Outputs        Latest output,       Result
+        (largest, ps)  (largest, ps)  model and flat (ps)
+======= ============== ============== ==================== ==================
+SS      0.01           1.36           983.36, 982.04       pass
+TT      0.01           0.80           672.01, 671.26       pass
+FF      0.04           0.74           500.79, 500.33       pass
+======= ============== ============== ==================== ==================
+
+The largest difference, 1.36 ps at ``hrdata[26]`` (SS), is on a latest
+output and is pessimistic. No check is more than 0.09 ps optimistic. Every
+model holds a check for every port check of the flat block, and no check
+that the flat block lacks.
+
+Both views are timed here by the place-and-route tool, which also wrote
+the models. ``make handoff-check-open-timer`` repeats the comparison at
+SS with OpenSTA on both sides. It takes about six minutes and stays
+outside ``make handoff``. There the models are up to 20.3 ps more
+pessimistic than the flat block on the AHB-Lite ports (hclk), and within
+0.52 ps on every other clock. No check is more than 0.15 ps optimistic.
+The two timers differ on the flat block itself. On the path to
+``hrdata[7]``, most of the 19.6 ps lies in two cells with state-dependent
+arcs: an OA332x1 takes 86.5 ps in the place-and-route tool and 77.0 ps in
+OpenSTA, and an AO32x1 80.5 ps and 71.3 ps. A top that reads the models in
+OpenSTA therefore sees those ports up to 20 ps pessimistic.
+
+The abstract check fails on the present layout, and this finding is still
+open. 272 pin shapes stop 0.1 um short of the notch's edges: the 270 demux
+pins on the two notch edges, and ``core_clk`` and ``core_rst_n`` at the
+inside corner. Every other pin lies on the box's edge, and the size and
+the pin list pass. Until those pins reach the edge, ``make handoff``
+builds every view and then fails.
+
+The port budgets of the block's own constraints count from a register
+near the mean clock arrival of the tree, which the session that reads
+them picks. The SDC check therefore holds each hand-off SDC to the
+structure of those budgets, not to their slack. It also reports every
+port's slack against a fresh read of the block's own constraints on the
+same netlist. The two reads pick different registers, and the pessimism
+removed on the clock path that a port's register shares with the
+reference register differs with the pick. On the path to
+``dmx0_data[131]``, for example, 18.7 ps is removed with the hand-off
+SDC's register and 27.0 ps with the fresh read's. The largest difference
+is 9.27 ps in functional mode and 39.90 ps in shift mode. In shift mode
+the worst port hold slack is 11.52 ps with the hand-off SDC and 3.48 ps
+with the block's own constraints. A top that times the block flat with
+the hand-off SDC can therefore read hold at the ports up to 8 ps better
+than a fresh read of the block's own constraints would. This is still
+open.
+
+The functional and shift SDCs set loads on ports ``VDD`` and ``VSS``,
+which the final netlist does not have (two warnings when read).
 
 Outline and placement
 ---------------------
