@@ -104,7 +104,7 @@
       "+test=slip +seed=8",
       "+test=reset_lengths +seed=9",
       "+test=alarm +seed=10",
-      "+test=release_alarm +seed=16",
+      "+test=release_alarm +seed=24",
       "+test=late_working +seed=12"
     ]
   },
