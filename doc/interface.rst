@@ -130,14 +130,16 @@ both its lanes are in service.
   alarm.
 * The lanes cover skew up to 650 ns between the earliest and the latest
   lane at +100 ppm (1,015.7 blocks) with no alarm. Beyond the covered skew
-  (about 652 ns) a capacity alarm goes to the joining
-  group if there is one, and otherwise to the group of the lane that
-  holds the fewest blocks.
+  (651.4 to 652.6 ns, depending on the clock phases) a capacity alarm goes
+  to the joining group if there is one, and otherwise to the group of the
+  lane that holds the fewest blocks.
 
 ``dmxM_valid`` is high in each cycle in which the selected group advances,
-and carries its lane's two blocks. The frame start of every released frame
-lands in block 0 of its cycle, so ``dmxM_frame[0]`` marks it and
-``dmxM_frame[1]`` stays low while the lanes are aligned. The latency from
+and carries its lane's two blocks. The output starts with a release, and
+its first valid cycle carries the frame start in block 0. The frame start
+of every released frame lands in block 0 of its cycle, so
+``dmxM_frame[0]`` marks it and ``dmxM_frame[1]`` stays low while the lanes
+are aligned. The latency from
 a lane's input to its output is not fixed; it follows the latest lane.
 At the line rate the output runs at 1.5625 G blocks/s with
 ``dmxM_valid`` high in about three cycles of four. With every rx clock at
@@ -283,6 +285,15 @@ Two groups eligible in the same cycle      they start together at one sequence n
 with no group joined
 Capacity alarm on both groups' lanes       one alarm, given by the rule above; the other
                                            group continues
+Capacity alarm just before or after a      before the first advance, the output starts with
+release of both groups                     the frame start of the group that stays, in block
+                                           0 (``dmxM_frame`` = 01), if the hold-off is 0;
+                                           with a hold-off it starts on that group when the
+                                           hold-off expires, at the pair it then carries.
+                                           After the first advance, an alarm to the selected
+                                           group is a signal fail of that group: valid goes
+                                           low, and the other group follows after the
+                                           hold-off; no block repeats or goes back
 Counter increment and snapshot load in     the snapshot holds the value before or after the
 the same cycle                             increment; the next snapshot has it
 ========================================== ===================================================

@@ -163,7 +163,7 @@ written in even cycles and read in odd cycles of a free-running parity bit
 that all lanes share. The writer stops taking entries from the elastic
 buffer while the word it would write next is still protected (below). A
 frame start that the monitor tagged sets the lane's frame-start register
-(valid, block address, sequence number) once its word is written.
+(valid, block address, sequence number) in the cycle that writes its word.
 
 **Protection.** What the writer may not overwrite depends on the lane's
 state, which the aligner sets. A lane in service protects every word from
@@ -192,7 +192,10 @@ The read parity of every block pair is checked at the unpack register; a
 mismatch is counted. A load from the aligner keeps what a waiting lane
 has already fetched from its frame start; a lane that was not positioned
 sets its read pointer to the frame-start address, empties the read buffer
-and starts fetching there.
+and starts fetching there. A restart fetches the frame-start word in its
+own cycle. A waiting lane restarts in the cycle after the word's write,
+which is a read cycle, and the SRAM takes the write one edge ahead of the
+read.
 
 **Latency.** From an advance of the read pointer to the demux port the
 path is fixed at three core cycles: the unpack register, the output
@@ -208,21 +211,69 @@ With every rx clock at +100 ppm a lane delivers 1.5627 G blocks/s, so the
 650 ns of skew that the block must cover (300 ns inside a group and 350 ns
 between the groups) is 1,015.7 blocks. While the latest lane's frame start
 is on its way, the earliest lane holds all of that skew, waiting for the
-release, in its SRAM, its read buffer and carry, its writer and its
-elastic buffer. A waiting lane holds 1,040 to 1,043 blocks in the delay
-line (16 to 19 beyond the SRAM's 1,024, depending on the frame start's
-slot), measured in the delay line's unit test, and its elastic buffer adds
-2 x (``EB_DEPTH`` - 9) blocks, 6 at depth 12, before the alarm. Not all of
-that counts as skew, because the earliest lane also holds the blocks that
-arrive while the latest lane's frame start passes its own elastic buffer,
-monitor and writer, and while the release is decided and loaded. The
-testbench measured the skew covered directly: with the latest lane late by
-651 ns at +100 ppm the release is clean at every seed tried, at 652 ns at
-some, and from 654 ns the alarm is raised. The block therefore covers the
-required 650 ns with a margin of only about 2 ns (3 blocks). The testbench
-holds the block to exactly 650 ns at +100 ppm in every gather phase, to
-651 ns with the protection lanes waiting, and to an alarm just beyond the
-covered skew.
+release, in its SRAM (1,024 blocks), its read buffer (three words), its
+gather and extra registers and, up to the capacity alarm, 2 x
+(``EB_DEPTH`` - 9) = 6 blocks of its elastic buffer, about 1,048 blocks in
+all. Not all of that counts as skew, because the earliest lane also
+stores the blocks that arrive while the latest lane's frame start travels
+from its pins to the first advance, and while the earliest lane's first
+freed word reaches back to its elastic buffer.
+
+We counted that path in a trace of the covered-skew run (lane 0 alone
+ahead, 652 ns, seed 15). In core cycles, of which each carries 1.47 blocks
+of a lane:
+
+======================================================== ========
+Stage of the latest lane                                 Cycles
+======================================================== ========
+input register, buffer write, synchronizer, buffer read  5
+overhead monitor                                         2
+gather of the word and its write slot                    0 to 3
+frame-start register, release decided from it            1
+restart fetch, SRAM, read capture, look-ahead flag       3
+advance register                                         1
+======================================================== ========
+
+That is about 15 cycles, or 22 blocks, from the frame start at the pins to
+the first advance. The remaining 6 to 8 blocks go to the earliest lane's
+reaction: its unpack, the fetch of its next word in a read cycle, the
+write of the freed word in a write cycle and the two registers behind its
+ready signal to the elastic buffer.
+
+Until commit 4475e9b the frame-start register was loaded one cycle after
+the word's write, which put a waiting lane's restart into a write cycle,
+and a restart issued no read, so the first fetch came three cycles after
+the write. Loading the register with the write and fetching in the
+restart cycle took two cycles off the path. The other stages stay. The
+input register is the interface's, the synchronizer and the write slot
+are the crossing and the single-port SRAM, and the frame-start word must
+come back through its SRAM before it can be unpacked. Dropping the
+monitor's first stage would save one more cycle but moves the entries in
+flight that the writer's ready signal counts on. A bypass from the gather
+register would save about three cycles at the cost of a four-block mux on
+the unpack path. Neither was made.
+
+The covered skew is measured by ``make -C tb covered-sweep``: for twelve
+seeds (core clock phases) it searches, to 100 ps, the largest skew of
+lane 0 ahead of the other three at which the covered-skew run releases
+without an alarm.
+
+================================= ==================== ====================
+Delay line                        Largest clean skew   Blocks
+================================= ==================== ====================
+before commit 4475e9b             650.8 to 652.0 ns    1,017.0 to 1,018.8
+from commit 4475e9b               651.4 to 652.6 ns    1,017.9 to 1,019.8
+================================= ==================== ====================
+
+The two cycles gave one block at every seed, not three. Just beyond the
+covered skew the alarm comes a few cycles after the first advance, so the
+limit lies on the earliest lane's side, between its first advance and the
+first entry that its elastic buffer gives up. The block therefore covers
+the required 650 ns with a margin of 1.4 to 2.6 ns (2 to 4 blocks),
+depending on the clock phases. With the protection lanes ahead instead
+the figures are the same. The testbench holds the block to exactly 650 ns
+at +100 ppm in every gather phase, to 651 ns with the protection lanes
+waiting, and to an alarm just beyond the covered skew.
 
 Aligner
 -------
@@ -244,6 +295,12 @@ joined. Lanes that wait for a release protect their S.
 service by two blocks in each cycle in which every such lane holds the
 next two blocks. The decision is registered and sent to each lane as
 ``advance``.
+
+*First advance.* The first advance after a release comes once every
+released lane holds its first pair. If a released group leaves before
+then, the aligner holds the others back one cycle more, so that the
+selection has followed the leave (hold-off filter, decision, select
+copies) before their first pair reaches the output registers.
 
 *Join.* A candidate group that is not joined joins at the next frame
 start of the running lanes. When the running lanes reach a frame start
@@ -327,6 +384,43 @@ Output stage
 Each output stage has a 2:1 mux per bit between the unpack registers of
 its two lanes and an output register at its notch edge. ``dmxM_valid`` is
 the advance of the selected lane, and ``dmxM_frame`` its frame-start flags.
+
+The output starts with a release. Its first valid cycle carries the frame
+start S in block 0, with ``dmxM_frame`` = 01. Every later frame start also
+falls in block 0, because a frame holds an even number of blocks and the
+lanes advance by pairs, so ``dmxM_frame[1]`` stays low. The path from the
+read pointer to the port is the delay line's fixed three cycles from the
+first valid cycle on, which is the offset that the demux assumes.
+
+Beyond the covered skew a capacity alarm can meet the release, because the
+earliest lane's elastic buffer reaches its near-full level at about the
+time the latest lane's frame start is registered. The output then depends
+on the order, and in each case it repeats and reorders nothing:
+
+* The alarm fires before or in the release cycle. No release is decided in
+  that cycle, the alarmed group leaves candidacy, and the other group is
+  released alone. The output starts with its S as above (bench run alarm).
+* The alarm fires after the release and before the first advance. The
+  alarmed group leaves, and the other group's first advance waits one
+  cycle (aligner, first advance). With the hold-off at 0 the selection
+  reaches the remaining group first, and the output starts with its S as
+  above (bench run release_alarm). With a hold-off, the output stays
+  invalid until it expires and starts on the remaining group at the pair
+  that it unpacks then, and ``dmxM_frame[0]`` first marks its next frame
+  start.
+* The alarm fires after the first advance. The output has started with S
+  on the selected group. If the alarm goes to that group, this is a signal
+  fail as in running traffic: ``dmxM_valid`` goes low, and the output goes
+  on from the other group, after the hold-off, at the pair that group
+  unpacks then. The blocks in between are lost (bench run late_working
+  has the same fail while running). An alarm to the other group leaves
+  the output as it is.
+
+Which case occurs depends on the skew and on the clock phases. In a trace
+of the covered-skew run with the protection lanes ahead (seeds 16 and 24
+to 28, a trace that the repository does not keep) the third case came
+from the covered skew to about 658 ns, the second from about 657 to
+662 ns, and the first beyond.
 
 Register block
 --------------
@@ -454,10 +548,18 @@ Box area (die_area_um2)        62,743 um2
 The sign-off configuration holds the box area as a goal, so that a later
 outline cannot grow unnoticed.
 
-One change has been made since the freeze. Commit a8612cf keeps a working
-degrade as a cause for the wait to restore while protection is degraded
-too, because a new case of the switching run failed without it (design
-review B-4). Its netlist has 63,897 cells and gives the same outline.
+Three changes have been made since the freeze. Commit a8612cf keeps a
+working degrade as a cause for the wait to restore while protection is
+degraded too, because a new case of the switching run failed without it
+(design review B-4). Its netlist has 63,897 cells and gives the same
+outline. Commit 7a60f93 holds the first advance one cycle when a group
+leaves between a release and the first advance, because the covered-skew
+run with the protection lanes ahead started the output two blocks after
+the frame start (aligner, first advance). Commit 4475e9b loads the
+frame-start register with its word's write and fetches in the restart
+cycle, for one block more of covered skew (Storage and the skew covered).
+With both, ``make synth`` at commit 11b0898 gives 63,451 cells in the
+same outline.
 
 Test
 ----
@@ -501,6 +603,8 @@ skew               650 ns at +100 ppm in every gather phase, then skew growing p
 slip               a lane that slips a block leaves service and rejoins at a common
                    number; a full delay line on the early lane is not a dead lane
 alarm              a release with one group beyond the covered skew
+release_alarm      an alarm that meets a release before the first advance; the output
+                   starts at the frame start of the group that stays
 ================== ==================================================================
 
 A longer test of our own, ``make -C tb multiframe`` (2 ms of traffic), checks
