@@ -270,8 +270,10 @@ covered skew the alarm comes a few cycles after the first advance, so the
 limit lies on the earliest lane's side, between its first advance and the
 first entry that its elastic buffer gives up. The block therefore covers
 the required 650 ns with a margin of 1.4 to 2.6 ns (2 to 4 blocks),
-depending on the clock phases. With the protection lanes ahead instead
-the figures are the same. The testbench holds the block to exactly 650 ns
+depending on the clock phases. The same search with the protection lanes
+ahead (``+protection_early``) and the one on the delay line before commit
+4475e9b were run by hand with the sweep's steps, and the first gave the
+same figures. The testbench holds the block to exactly 650 ns
 at +100 ppm in every gather phase, to 651 ns with the protection lanes
 waiting, and to an alarm just beyond the covered skew.
 
