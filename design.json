@@ -103,9 +103,9 @@
       "+test=skew +seed=7",
       "+test=slip +seed=8",
       "+test=reset_lengths +seed=9",
-      "+test=alarm +seed=10",
       "+test=alarm +seed=32",
-      "+test=late_working +seed=12"
+      "+test=late_working +seed=12",
+      "+test=multiframe_lock +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
