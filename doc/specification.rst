@@ -501,10 +501,17 @@ skew               650 ns at +100 ppm in every gather phase, then skew growing p
 slip               a lane that slips a block leaves service and rejoins at a common
                    number; a full delay line on the early lane is not a dead lane
 alarm              a release with one group beyond the covered skew
+multiframe_lock    multiframe lock on the second OMF change, 16 frames after the first,
+                   and none on a change 16 frame starts after the lane's first frame
+                   start; lanes 1 and 3 alone at the core period, so nothing is released
 ================== ==================================================================
 
-A longer test of our own, ``make -C tb multiframe`` (2 ms of traffic), checks
-multiframe lock, which needs 32 frames and so stays out of the list above.
+Multiframe lock needs 16 frames between OMF changes, about 1.3 ms of traffic
+even with the rx clocks at the core period, so multiframe_lock is the longest
+run of the list (14.8 s of wall time at seed 13 in ``make -C tb bench``). The
+longer ``make -C tb multiframe`` (2 ms of traffic, four lanes at line rate)
+also holds the lock into the next multiframe and loses it on an OMF change
+out of turn. It stays out of the list.
 
 Model checking
 --------------
