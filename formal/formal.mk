@@ -33,3 +33,39 @@ formal:
 	done; \
 	echo "formal: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Delay line against sign-off mutant 102, whose in_ready_history keeps shifting during reset, under
+# core resets of legal length (delay_line_mutant.sby). Both copies come from rtl/ through the seds of
+# tests/cases at run time. The proof must PASS, and the copy whose write pointer keeps its value
+# through reset must FAIL on outputs_agree.
+DELAY_LINE_MUTANT_DIR := $(FORMAL_BUILD)/delay_line_mutant
+DELAY_LINE_CUT := tests/cases/delay_line_rams_cut.sed
+DELAY_LINE_RENAME := -e 's/^module fps_delay_line$$/module fps_delay_line_mutant/'
+
+.PHONY: delay-line-copies mutant-proof-delay-line mutant-proof-delay-line-negative
+
+delay-line-copies:
+	@mkdir -p $(DELAY_LINE_MUTANT_DIR)
+	sed -f $(DELAY_LINE_CUT) rtl/fps_delay_line.sv > $(DELAY_LINE_MUTANT_DIR)/fps_delay_line.sv
+	sed -f tests/cases/mutant_in_ready_history_unreset.sed -f $(DELAY_LINE_CUT) $(DELAY_LINE_RENAME) \
+	  rtl/fps_delay_line.sv > $(DELAY_LINE_MUTANT_DIR)/fps_delay_line_mutant.sv
+	sed -f tests/cases/delay_line_wp_unreset.sed -f $(DELAY_LINE_CUT) $(DELAY_LINE_RENAME) \
+	  rtl/fps_delay_line.sv > $(DELAY_LINE_MUTANT_DIR)/fps_delay_line_wp_unreset.sv
+	! cmp -s $(DELAY_LINE_MUTANT_DIR)/fps_delay_line.sv $(DELAY_LINE_MUTANT_DIR)/fps_delay_line_mutant.sv
+	! cmp -s $(DELAY_LINE_MUTANT_DIR)/fps_delay_line.sv $(DELAY_LINE_MUTANT_DIR)/fps_delay_line_wp_unreset.sv
+
+mutant-proof-delay-line: delay-line-copies
+	work=$(FORMAL_BUILD)/delay_line_mutant_proof; rm -rf $$work; \
+	(cd formal && $(SBY) -f -d $$work delay_line_mutant.sby proof) > $$work.log 2>&1; \
+	status=$$(cut -d' ' -f1 $$work/status 2>/dev/null); \
+	grep -E 'summary: (engine|successful|  failed)' $$work.log; \
+	echo "mutant-proof-delay-line: $${status:-no status} (log $$work.log)"; \
+	test "$$status" = PASS
+
+mutant-proof-delay-line-negative: delay-line-copies
+	work=$(FORMAL_BUILD)/delay_line_mutant_negative; rm -rf $$work; \
+	(cd formal && $(SBY) -f -d $$work delay_line_mutant.sby negative) > $$work.log 2>&1; \
+	status=$$(cut -d' ' -f1 $$work/status 2>/dev/null); \
+	grep -E 'summary:   failed' $$work.log; \
+	echo "mutant-proof-delay-line-negative: $${status:-no status} where FAIL is expected (log $$work.log)"; \
+	test "$$status" = FAIL && grep -q 'failed assertion delay_line_mutant_miter.outputs_agree ' $$work.log
