@@ -10,6 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
 include formal/formal.mk
+include tools/mutant_proofs.mk
 
 # Checks of the netlists after the flow, which need its folders
 include tools/equivalence_placed.mk

@@ -113,6 +113,7 @@ module delay_line_mutant_miter
     .ram_high_read(ram_high_read),
     .ram_meta_read(ram_meta_read)
   );
+
   // Legal reset: on from the first edge, and once on, held for MIN_RESET_CYCLES edges
   logic       started = 1'b0;
   logic [4:0] reset_age = '0;

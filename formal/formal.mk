@@ -69,3 +69,8 @@ mutant-proof-delay-line-negative: delay-line-copies
 	grep -E 'summary:   failed' $$work.log; \
 	echo "mutant-proof-delay-line-negative: $${status:-no status} where FAIL is expected (log $$work.log)"; \
 	test "$$status" = FAIL && grep -q 'failed assertion delay_line_mutant_miter.outputs_agree ' $$work.log
+
+# Both proofs of surviving mutants, the reset synchronizer's by equivalence (tools/mutant_proofs.mk)
+.PHONY: mutant-proofs mutant-proofs-negative
+mutant-proofs: mutant-proof-rst-sync mutant-proof-delay-line
+mutant-proofs-negative: mutant-proof-rst-sync-negative mutant-proof-delay-line-negative
