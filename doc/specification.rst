@@ -513,6 +513,22 @@ longer ``make -C tb multiframe`` (2 ms of traffic, four lanes at line rate)
 also holds the lock into the next multiframe and loses it on an OMF change
 out of turn. It stays out of the list.
 
+Two mutants that survive the sign-off mutant check change nothing that
+the specification fixes, and proofs answer them (``make mutant-proofs``).
+The rx reset synchronizer with its first stage stuck at 1 equals the
+original with the port reset released one edge earlier. A reset may release
+at any time relative to its clock, so the edge on which the domain leaves
+reset is not fixed. Only a reset of exactly the minimum becomes one rx
+period shorter than the minimum that way, and the bench's minimum-length
+resets pass on the mutant. The two-flop structure that the mutant removes
+is there against metastability, which no simulation shows. The delay line whose
+``in_ready_history`` keeps shifting during reset equals the original under
+every core reset of at least 21 core edges (20 ns), because the mutant's
+history is clear again four edges into the reset.
+``make mutant-proofs-negative`` requires each proof to fail on a change
+that the specification does not allow: the synchronizer without its
+asynchronous clear, and a delay line whose write pointer survives reset.
+
 Model checking
 --------------
 
