@@ -508,10 +508,12 @@ multiframe_lock    multiframe lock on the second OMF change, 16 frames after the
 
 Multiframe lock needs 16 frames between OMF changes, about 1.3 ms of traffic
 even with the rx clocks at the core period, so multiframe_lock is the longest
-run of the list (14.8 s of wall time at seed 13 in ``make -C tb bench``). The
-longer ``make -C tb multiframe`` (2 ms of traffic, four lanes at line rate)
-also holds the lock into the next multiframe and loses it on an OMF change
-out of turn. It stays out of the list.
+run of the list: 15.1 s of the 53 s that the sign-off command's bench check
+took for all twelve runs at commit e7d54de. Lane 1 skips one rx edge
+between its two changes, so that they lie an odd number of core cycles
+apart. The longer ``make -C tb multiframe`` (2 ms of traffic, four lanes at
+line rate) also holds the lock into the next multiframe and loses it on an
+OMF change out of turn. It stays out of the list.
 
 Two mutants that survive the sign-off mutant check change nothing that
 the specification fixes, and proofs answer them (``make mutant-proofs``).
