@@ -639,10 +639,41 @@ slip               a lane that slips a block leaves service and rejoins at a com
 alarm              a release with one group beyond the covered skew
 release_alarm      an alarm that meets a release before the first advance; the output
                    starts at the frame start of the group that stays
+multiframe_lock    multiframe lock on the second OMF change, 16 frames after the first,
+                   and none on a change 16 frame starts after the lane's first frame
+                   start; lanes 1 and 3 alone at the core period, so nothing is released
 ================== ==================================================================
 
-A longer test of our own, ``make -C tb multiframe`` (2 ms of traffic), checks
-multiframe lock, which needs 32 frames and so stays out of the list above.
+The sign-off bench list holds twelve runs, the most that the sign-off
+command takes, and every one of them also runs on both netlists from four
+starts. Two runs stand in the sign-off configuration's extra bench
+instead, which counts for coverage and mutants only: the second alarm seed
+(``test=alarm,seed=32``, other phases of the core and bus clocks) and
+multiframe_lock. Multiframe lock needs 16 frames between OMF changes,
+about 1.3 ms of traffic even with the rx clocks at the core period. That
+took 15.1 s in the sign-off bench check at commit e7d54de, and would take
+about an hour a start at gate level. Lane 1 skips one rx edge between its
+two changes, so that they lie an odd number of core cycles apart.
+``make -C tb bench`` runs the twelve and the extra two. The longer
+``make -C tb multiframe`` (2 ms of traffic, four lanes at line rate) also
+holds the lock into the next multiframe and loses it on an OMF change out
+of turn. It stays out of both lists.
+
+Two mutants that survive the sign-off mutant check change nothing that
+the specification fixes, and proofs answer them (``make mutant-proofs``).
+The rx reset synchronizer with its first stage stuck at 1 equals the
+original with the port reset released one edge earlier. A reset may release
+at any time relative to its clock, so the edge on which the domain leaves
+reset is not fixed. Only a reset of exactly the minimum becomes one rx
+period shorter than the minimum that way, and the bench's minimum-length
+resets pass on the mutant. The two-flop structure that the mutant removes
+is there against metastability, which no simulation shows. The delay line whose
+``in_ready_history`` keeps shifting during reset equals the original under
+every core reset of at least 21 core edges (20 ns), because the mutant's
+history is clear again four edges into the reset.
+``make mutant-proofs-negative`` requires each proof to fail on a change
+that the specification does not allow: the synchronizer without its
+asynchronous clear, and a delay line whose write pointer survives reset.
 
 Model checking
 --------------

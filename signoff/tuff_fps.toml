@@ -22,6 +22,15 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# The second alarm seed and the multiframe lock run count for coverage and
+# mutants. They stay out of the bench list, which holds twelve runs, and out
+# of the netlist runs, where multiframe lock (1.3 ms) would take about an
+# hour a start.
+[[extra_bench]]
+top = "tuff_fps_tb"
+files = ["model/fps_ref.sv", "tb/tuff_fps_tb.sv"]
+plusargs = ["+test=alarm +seed=32", "+test=multiframe_lock +seed=13"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
