@@ -66,5 +66,5 @@ signoff: gds
 	exit $$status
 
 # What every landing must pass
-ci: signoff-bench formal synth place check-flow check-flow-negative check-floorplan \
-    check-floorplan-negative equivalence-placed signoff-early
+ci: signoff-bench formal mutant-proofs mutant-proofs-negative synth floorplan-negative place \
+    check-flow check-flow-negative check-floorplan check-floorplan-negative equivalence-placed signoff-early
