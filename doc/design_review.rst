@@ -6,7 +6,8 @@ requirements and the plan, and it was fixed where they showed a fault.
 The second table holds the cases found by a later reading of the plan and
 the requirements, the third the faults that the Murphi models found in
 the release and switch rules before their RTL was written, and the fourth
-the faults that the testbench found in the RTL. Bench runs are named by
+the faults that the testbench found in the RTL, and the fifth the
+findings of a reading of the signed-off block before release. Bench runs are named by
 their plusargs (``test=NAME``); the specification's testbench section
 lists what each run checks.
 
@@ -181,3 +182,50 @@ Faults found by the testbench
      - Protection selected for a working degrade, then protection degraded too; both degrades cleared in one core cycle (``SD_ENABLE`` written to 0) and the selector returned to working at once, without the wait-to-restore time. A mutant of that condition survived the sign-off mutant check, which showed the case untested
      - The working group's degrade stays a cause for the wait to restore while protection is degraded as well
      - bench ``switching``
+
+Findings before release
+-----------------------
+
+A reading of the signed-off block for hand-off to the chip found the
+cases below. Each was shown with a test or a run before it was fixed, and
+the run records give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H-1
+     - high
+     - The notch pins (``dmx0_*``, ``dmx1_*``, ``core_clk``, ``core_rst_n``) stopped 0.1 um inside the notch edges, under the abstract's blockage. A top-level trial with a stand-in cell at each of the 947 signal pins gave 816 shorts at the 272 notch pins, and OpenROAD's router found no access point for ``core_clk``
+     - The pins end on the edge. The block's own router took the notch blockage for metal of no net touching each pin, so the floorplan cuts that blockage back by 0.072 um (the spacing to wide metal) around each pin end on M4 and M5. Block route and trial both give 0 markers and 0 open nets
+     - ``make top-trial`` (west, south and notch edges) and ``top-trial-negative``; floorplan check item ``pin_edges``; run record *Notch pins at the top level*
+   * - H-3
+     - medium
+     - The floorplan derived the outline from each netlist's cell area, so a later netlist could move the outline, the pins and the SRAMs
+     - The frozen box and notch are numbers in the floorplan. It reports the utilization of the L (49.8% at the frozen netlist) and stops above a ceiling of 52%, the utilization the outline was sized for
+     - ``make floorplan-negative`` (a netlist grown to 53.1% must stop); specification, Floorplan
+   * - H-6a
+     - medium
+     - With the protection lanes 660 ns early, the capacity alarm took working out just after both groups were released, before the first advance. Protection's first pair reached the output registers before the select copies followed the leave, and the output began at block 327378, two blocks after the frame start
+     - The aligner holds the first advance one more cycle when a released group leaves before it. The specification states the outputs for each order in which an alarm can meet a release
+     - bench ``test=release_alarm`` (fails on the earlier aligner)
+   * - H-6b
+     - medium
+     - The block covered 650.8 to 652.0 ns of skew against the required 650 ns. About 30 blocks go to latency, 22 of them on the late lane's path from its pins to the first advance
+     - The frame-start register is loaded with its word's write and the restart cycle fetches, two core cycles less. The covered skew is now 651.4 to 652.6 ns. The rest of the latency sits on the early lane's reaction, and the derivation in the specification says which stages stay and why
+     - ``make -C tb covered-sweep`` (12 seeds); ``make -C tb covered`` at 660 ns still fails and stays listed as pending
+   * - H-7
+     - medium
+     - Three mutants survived the sign-off mutant check: 14 (lane 0's rx reset synchronizer releases one edge early), 16 (lane 1's multiframe flag inverted) and 102 (lane 1's delay-line ``in_ready_history`` loses its reset)
+     - 16: a run that needs multiframe lock on lane 1 with the two OMF changes an odd number of core cycles apart. 14: proved equal, by equivalence under reset, to the original with the port reset released one edge earlier, which the specification allows. 102: proved equal to the original under every core reset of at least the 20 ns minimum, by k-induction
+     - bench ``test=multiframe_lock`` (sign-off extra bench; the sign-off mutant check reports 16 caught); ``make mutant-proofs`` and ``mutant-proofs-negative``
+   * - H-9
+     - medium
+     - The hand-off views were written but not read back. A check of each view found the shift-mode SDC written into a mode that is never timed, so none of its 1,882 port budgets counted from a register and the worst port hold read -203 ps
+     - ``make handoff`` reads every view back in a fresh session and fails where one is wrong: GDS checksum, abstract size and pin edges, SPEF annotation, each timing model against the flat block at its corner (2 ps bound), each mode's SDC. The shift SDC is written after ``set_mode shift``
+     - ``make handoff``, ``make handoff-check-negative``; run record *Hand-off checks*
