@@ -66,7 +66,7 @@ set_output_delay {*}$outside -min 0 [get_ports dmx*]
 
 # AHB-Lite
 set outside [at_mean_arrival hclk]
-set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set bus_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set bus_outputs [get_ports {hrdata* hreadyout hresp irq}]
 set_input_delay {*}$outside -max 1200 $bus_inputs
 set_input_delay {*}$outside -min 0 $bus_inputs
@@ -142,12 +142,16 @@ set_max_delay -ignore_clock_latency 700 -from $reset_ports -to $reset_sync
 # Reset ports, no hold or removal check
 set_false_path -hold -from $reset_ports
 
-# hresetn is released on an hclk edge, but the port budgets give it no
-# input delay. It gets the 1200 ps that the bus inputs leave inside the
-# block, to its own registers and to the core side's synchronizer alike.
-set_max_delay -ignore_clock_latency 1200 -from [get_ports hresetn]
-# hresetn, no hold check
-set_false_path -hold -from [get_ports hresetn]
+set hresetn_sync [get_pins *u_regs.u_core.u_hresetn_sync.sync_first*/D]
+
+# hresetn is timed as a bus input into hclk, hold included. Its one path
+# into core_clk, to the core side's synchronizer, has no phase relation to
+# that clock, so it is bounded and not checked for hold. One bus period from
+# the hclk edge, its input delay and the clock's latency included, has the
+# synchronizer see a release within the bus cycle in which the hclk side does.
+set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn] -to $hresetn_sync
+# hresetn into core_clk, no hold check
+set_false_path -hold -from [get_ports hresetn] -to $hresetn_sync
 
 # Scan ports
 # Chain k runs in one domain: chains 0 to 3 in rx_clk0 to rx_clk3, 4 to 13

@@ -328,7 +328,10 @@ recovered clock starts only after its reset has ended must be reset again
 once its clock runs. A lane whose rx clock does not run at all is held
 out of service while its reset is asserted, through the asynchronous
 assertion of its reset synchronizer. ``rxN_rst_n`` and ``core_rst_n`` may
-assert and release at any time relative to the clocks. The output ports are low while the core
+assert and release at any time relative to the clocks. ``hresetn`` is
+synchronous to ``hclk`` and has the timing of the other AHB-Lite inputs: it
+changes no earlier than 0 ps and no later than 1.2 ns after an ``hclk``
+edge, counted from that clock's mean arrival at the block's registers. The output ports are low while the core
 domain is in reset. No port takes a transfer while the logic behind it is
 in reset: ``hreadyout`` stays high and ``hresp`` OKAY during ``hresetn``
 (AMBA), and the lane inputs are ignored while their rx domain is in

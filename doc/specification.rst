@@ -380,7 +380,13 @@ that domain takes the synchronizer's output as a synchronous reset,
 because the ASAP7 scan flop has no asynchronous reset. ``hresetn`` is
 used as it comes, as the hclk domain's synchronous reset, because AMBA
 releases it on an ``hclk`` edge and the first transfer after it must be
-taken.
+taken. The constraints therefore time it as a bus input, 1.2 ns from the
+mean arrival of ``hclk`` at most and 0 ps at least, with its hold checked at
+every corner. In shift mode it is an input of the scan clock like every
+other port. Its one path into core_clk, to the core side's synchronizer, is
+a crossing. It is bounded at one bus period from the ``hclk`` edge, input
+delay included, so the core side sees a release within the bus cycle in
+which the hclk side does, and it has no hold check.
 
 A reset reaches another domain only through a two-flop synchronizer in
 that domain, for both its assertion and its release. Each end of a

@@ -83,4 +83,4 @@ reason = "status and counter snapshot, held in the core until hclk acknowledges,
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "AMBA releases hresetn on an hclk edge, so the bus side takes it as its synchronous reset as it comes; the constraints bound it at 1200 ps"
+reason = "AMBA releases hresetn on an hclk edge, so the bus side takes it as its synchronous reset as it comes, timed as a bus input with its hold checked; its one path into core_clk, to the core side's synchronizer, is bounded at one bus period"
