@@ -48,7 +48,7 @@ signoff-early: $(FLOW_DIR)/5_place.def
 # synthesized netlist with every input unknown at power-up, and the final
 # netlist with the test pins low from power-up, since its scan flops have
 # no asynchronous reset and an unknown scan_en keeps any reset from acting.
-SIGNOFF_OWN = clock-report gray-report slvt-share check-floorplan sim-four-state sim-scan
+SIGNOFF_OWN = clock-report clock-slew gray-report slvt-share check-floorplan sim-four-state sim-scan
 
 signoff: gds
 	status=0; \

@@ -29,6 +29,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock slew
+set_max_transition -clock_path 65 [all_clocks]
+
 # Mode
 # Scan and the reset bypass are off in functional mode.
 set_case_analysis 0 [get_ports {scan_en test_mode}]

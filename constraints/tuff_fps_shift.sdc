@@ -15,6 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock slew
+set_max_transition -clock_path 65 [all_clocks]
+
 # Mode
 # Shift holds the scan enable and the reset bypass on.
 set_case_analysis 1 [get_ports {scan_en test_mode}]

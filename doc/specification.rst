@@ -359,6 +359,48 @@ The rx period is 781.25 MHz plus 100 ppm. Setup uncertainty is 3% of
 each period and hold uncertainty 8 ps. OCV is 5% early and late, and the
 SRAMs, which have a typical view only, get a 10% derate.
 
+Clock slew
+~~~~~~~~~~
+
+Every pin of the clock trees, from the root buffers to the register and
+SRAM clock pins, must see an edge of at most 65 ps at SS, in both modes.
+The constraints of both modes set it with ``set_max_transition
+-clock_path``, so it binds at the other corners too, where the edges are
+faster. The limit comes from the SS tables of the clock pins of the cells
+that the layout uses. A slower edge lengthens a register's clock-to-output
+delay and its hold requirement, and we hold each growth to less than 15 ps
+over a sharp edge of 20 ps, about half the core clock's setup uncertainty,
+so that an edge that is slow at one register and sharp at its neighbour
+costs no more than the tree's uncertainty already allows. On the 5 ps
+steps, 65 ps is the largest slew that keeps every type within it:
+
+========================= ============ ================= ===================
+Cell (SS)                 Registers    Clock-to-output   Hold requirement
+                                       growth at 65 ps   growth at 65 ps
+========================= ============ ================= ===================
+``SDFHx1`` RVT            22,536       13.6 ps           14.2 ps (SE)
+``SDFHx1..x3`` LVT        28           8.5 ps            10.2 ps
+``DFFASRHQNx1`` RVT, SLVT 10           13.8 ps           13.2 ps
+``ICGx2`` RVT (GCLK)      48 gates     11.9 ps           5.6 ps (ENA)
+========================= ============ ================= ===================
+
+At 70 ps the RVT scan flop already grows by 15.0 ps in clock-to-output and
+15.7 ps in its scan-enable hold. Setup requirements shrink with a slower
+clock edge and give no bound. The SRAM views are flat over their whole
+characterized clock slew, 9 to 227 ps (clock-to-output 218 ps, setup and
+hold 50 ps), so they give no bound either. The cell tables reach 320 ps.
+
+The tree stage meets the limit with room for the extraction. It hangs each
+SRAM on a leaf of its own, since two SRAM clock pins (50 fF) on one leaf
+slowed it to 66 ps at SS behind a BUFx16f. Every clock port drives one
+buffer beside its pin, so that the port's driver never sees the wire to a
+distant root (70 ps at SS on core_clk once). Every tree buffer that drives
+an edge over 60 ps at SS, by the stage's own estimate, is moved to the next
+stronger buffer. ``make clock-slew`` measures the slew at every tree pin of
+the routed layout, in both modes at SS, TT and FF, and fails on any pin over
+the limit. Sign-off's own clock check holds the register clock pins to
+60 ps at TT.
+
 ===================================== ==================================================
 Crossing                              Scheme
 ===================================== ==================================================

@@ -63,7 +63,9 @@ proc tree_port {net} {
   return ""
 }
 
-# Each SRAM takes the leaf net of the nearest register on its own clock.
+# Each SRAM takes the leaf net of the nearest register on its own clock
+# whose leaf carries no other SRAM. Two of them on one leaf, 50 fF, slowed
+# its edges to 66 ps at SS even behind the strongest buffer.
 set registers {}
 set sram_leaves {}
 foreach inst [$block getInsts] {
@@ -81,7 +83,7 @@ foreach entry $sram_pins {
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$distance < $best_distance} {
       set net [[$inst findITerm CLK] getNet]
-      if {[tree_port $net] == $port} {
+      if {[lsearch -exact $sram_leaves $net] < 0 && [tree_port $net] == $port} {
         set best $net
         set best_distance $distance
       }
@@ -148,8 +150,78 @@ proc report_latency {title} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock slew
+# A tree buffer that drives an edge slower than the target at SS, at its
+# own output or at any pin it drives, takes the next stronger buffer. The
+# target lies under the constraints' limit by the gap between these
+# estimates and the extraction after routing.
+set slew_target 60.0
+set strengths {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+               BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc driven_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+set upsized 0
+for {set round 0} {$round < 4} {incr round} {
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set at [lsearch -exact $strengths [[$inst getMaster] getName]]
+    if {$at < 0 || $at == [llength $strengths] - 1} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net == "NULL" || [$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set slew [driven_slew $net]
+    if {$slew > $slew_target} {
+      lappend swaps [list $inst [lindex $strengths [expr {$at + 1}]] $slew]
+    }
+  }
+  if {[llength $swaps] == 0} {
+    break
+  }
+  foreach swap $swaps {
+    lassign $swap inst stronger slew
+    puts $report [format "%-44s %-20s %6.1f ps" [$inst getName] $stronger $slew]
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr upsized
+  }
+  estimate_parasitics -placement
+}
+puts $report [format "%-44s %8d" "tree buffers upsized for slew" $upsized]
+
 report_latency "Trees as built"
 set tree_cells [count_cells]
+
+# Port buffers
+# The tree builder may place a root some way from its pin, and the port's
+# driver then sees the whole wire to it, 70 ps at SS on core_clk once.
+# Every clock port therefore first drives one buffer beside its pin.
+set pad_cell BUFx4f_ASAP7_75t_L
+proc pad_port {clock} {
+  global block pad_cell
+  set port [$block findBTerm $clock]
+  lassign [$port getFirstPinLocation] found px py
+  set die [$block getDieArea]
+  set x [expr {min(max([ord::dbu_to_microns $px], 3.0), [ord::dbu_to_microns [$die xMax]] - 3.0)}]
+  set y [expr {min(max([ord::dbu_to_microns $py], 3.0), [ord::dbu_to_microns [$die yMax]] - 3.0)}]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $pad_cell -location [list $x $y] \
+    -buffer_name ${clock}_pad -net_name ${clock}_pad
+}
+foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk hclk} {
+  pad_port $clock
+}
+estimate_parasitics -placement
 
 # One insertion target
 # In shift mode scan_clk drives all six roots as one clock, so every tree is
@@ -157,11 +229,8 @@ set tree_cells [count_cells]
 # buffers at its root. The buffers are the tree's own kind, so that the
 # padding follows the trees from corner to corner.
 set target [lindex [clock_latency core_clk] 0]
-set pad_cell BUFx4f_ASAP7_75t_L
 foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
-  set port [$block findBTerm $clock]
-  lassign [$port getFirstPinLocation] found px py
-  set stage 0
+  set stage 1
   while {1} {
     set short [expr {$target - [lindex [clock_latency $clock] 0]}]
     if {$short < 8} {
@@ -170,10 +239,7 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
     if {$stage >= 24} {
       utl::error FLW 61 "$clock is still [format %.1f $short] ps short after $stage root buffers"
     }
-    set x [expr {min(max([ord::dbu_to_microns $px], 3.0), [ord::dbu_to_microns [[$block getDieArea] xMax]] - 3.0)}]
-    set y [expr {min(max([ord::dbu_to_microns $py], 3.0), [ord::dbu_to_microns [[$block getDieArea] yMax]] - 3.0)}]
-    insert_buffer -net [[$port getNet] getName] -buffer_cell $pad_cell -location [list $x $y] \
-      -buffer_name ${clock}_pad -net_name ${clock}_pad
+    pad_port $clock
     estimate_parasitics -placement
     incr stage
   }

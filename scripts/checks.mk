@@ -63,6 +63,33 @@ clock-report-negative: $(CLOCK_DB) $(CLOCK_SPEF)
 	grep -q "^core_clk .*FAIL skew" $(FLOW_DIR)/reports/clock_negative.rpt
 	@echo "clock-report-negative: the SRAM off the tree was refused"
 
+# Clock pin slew of the routed layout in both modes at every corner,
+# against the limit that the constraints set
+.PHONY: clock-slew clock-slew-negative
+
+clock-slew: $(CLOCK_DB) $(CLOCK_SPEF)
+	@failed=0; \
+	for run in $(CLOCK_RUNS); do \
+	  CLOCK_MODE=$${run%_*} CLOCK_CORNER=$${run#*_} CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/clock_slew.tcl \
+	    > $(FLOW_DIR)/reports/clock_slew_$$run.rpt 2>&1 || failed=1; \
+	  sed -n '/^Clock pin slew/,$$p' $(FLOW_DIR)/reports/clock_slew_$$run.rpt; \
+	  grep -q "^CLOCK SLEW PASS" $(FLOW_DIR)/reports/clock_slew_$$run.rpt || failed=1; \
+	done; \
+	exit $$failed
+
+# The buffer of one SRAM's clock leaf weakened to a BUFx2 must fail at SS,
+# with that SRAM's clock pin over the limit
+clock-slew-negative: $(CLOCK_DB) $(CLOCK_SPEF)
+	! CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_EDIT=tests/cases/clock_leaf_weakened.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) scripts/clock_slew.tcl > $(FLOW_DIR)/reports/clock_slew_negative.rpt 2>&1
+	sed -n '/^Clock pin slew/,$$p' $(FLOW_DIR)/reports/clock_slew_negative.rpt
+	grep -q "^CLOCK SLEW FAIL func SS" $(FLOW_DIR)/reports/clock_slew_negative.rpt
+	awk '/^Clock pin slew/ {limit = $$(NF - 1)} $$1 == "core_clk" && $$2 == "sram" && $$4 > limit {found = 1} \
+	  END {exit !found}' $(FLOW_DIR)/reports/clock_slew_negative.rpt
+	@echo "clock-slew-negative: the weakened clock leaf was refused"
+
 # Gray pointers into their first synchronizer stages, routed layout at SS
 # with TT and FF beside. The width of every bus follows EB_DEPTH.
 GRAY_DEF ?= $(FLOW_DIR)/7_route.def
