@@ -401,6 +401,27 @@ the routed layout, in both modes at SS, TT and FF, and fails on any pin over
 the limit. Sign-off's own clock check holds the register clock pins to
 60 ps at TT.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times, each time on a truer view of the wires, at FF
+and with ``scan_en`` free so that the shift paths are repaired as well. The
+tree stage times placement estimates and the routing stage global-route
+estimates, and both repair to a margin of 8 ps. That is how much better
+these estimates read hold than the extraction after routing. Over the
+endpoints within 20 ps of a miss on the layout signed off at commit
+eff3127, the placement estimate read hold better by at most 7.9 ps at the
+99th percentile in functional mode and 2.7 ps in shift mode, and the
+global-route estimate by 5.2 ps and 2.8 ps. The few endpoints beyond that
+(at most 24 ps) are left to the last repair.
+
+The ECO stage after routing extracts the wires as sign-off does, with the
+kit's rules and the cut layers' resistance, and repairs hold in both modes
+to 5 ps and setup to 0 ps. With the same parasitics the place-and-route
+session reads the worst hold 0.7 to 0.8 ps better than sign-off, and the
+wires of the new buffers are only estimated until the next extraction. The
+5 ps cover both.
+
 ===================================== ==================================================
 Crossing                              Scheme
 ===================================== ==================================================

@@ -43,3 +43,50 @@ proc count_cells {} {
   }
   return $count
 }
+
+# Parasitics of the routed wires, one SPEF read into each corner
+proc read_routed_spef {spef} {
+  foreach corner [dict keys $::flow_corners] {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The global router can end with a few gcells over their adjusted capacity,
+# and says so only in its congestion report, so a stage counts the markers
+# of that report and stops on any.
+proc check_overflow {step} {
+  set overflow 0
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] == "Global route"} {
+      set overflow [$category getMarkerCount]
+    }
+  }
+  if {$overflow > 0} {
+    utl::error FLW 70 "$overflow gcells overflow after $step"
+  }
+}
+
+# DRC markers of the detailed route, counted and the first fifty printed
+proc count_drc_markers {} {
+  set markers 0
+  set marker_lines {}
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] != "DRC"} {
+      continue
+    }
+    foreach marker [$category getAllMarkers] {
+      incr markers
+      if {[llength $marker_lines] < 50} {
+        set box [$marker getBBox]
+        lappend marker_lines [format "%-40s %10.3f %10.3f  %s" [[$marker getCategory] getName] \
+                                [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                                [$marker getComment]]
+      }
+    }
+  }
+  puts "DRC markers: $markers"
+  foreach line $marker_lines {
+    puts "  $line"
+  }
+  return $markers
+}

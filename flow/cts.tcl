@@ -267,7 +267,9 @@ set setup_cells [count_cells]
 
 # Hold at FF
 # scan_en is left free here, so that the shift paths along the chains are
-# repaired too. The margin covers the gap to the sign-off extraction.
+# repaired too. The margin covers the gap between these estimates and the
+# extraction after routing at nearly every endpoint, and the ECO stage
+# repairs the rest.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

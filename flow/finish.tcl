@@ -1,7 +1,7 @@
 # Finish: fill, supply connections and the final DEF
 
 source [file join [file dirname [info script]] corners.tcl]
-read_db $build/7_route.odb
+read_db $build/7_1_eco.odb
 
 # Fill
 # Plain fill only: decap cells added after routing can break spacing to

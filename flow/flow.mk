@@ -15,7 +15,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_PICTURE PLATFORM_DIR
 
 FLOW_SHIFT_SDC ?= constraints/tuff_fps_shift.sdc
-FLOW_HOLD_MARGIN ?= 10
+FLOW_HOLD_MARGIN ?= 8
 export FLOW_SHIFT_SDC FLOW_HOLD_MARGIN
 
 FLOW_SCRIPTS := flow/libraries.tcl
@@ -52,7 +52,16 @@ clean-flow:
 # Clock trees, routing and the final layout
 $(FLOW_DIR)/6_cts.odb: flow/cts.tcl flow/corners.tcl $(FLOW_DIR)/5_place.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 $(FLOW_DIR)/7_route.odb: flow/route.tcl flow/corners.tcl $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
-$(FLOW_DIR)/8_finish.odb: flow/finish.tcl flow/corners.tcl $(FLOW_DIR)/7_route.odb
+$(FLOW_DIR)/7_1_eco.odb: flow/eco.tcl flow/corners.tcl $(FLOW_DIR)/7_route.spef $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+$(FLOW_DIR)/8_finish.odb: flow/finish.tcl flow/corners.tcl $(FLOW_DIR)/7_1_eco.odb
+
+# The routed wires are extracted from the stage's DEF by OpenROAD's own
+# extractor with the cut resistances, as sign-off extracts them.
+EXTRACTOR ?= openroad -exit -no_init
+
+$(FLOW_DIR)/%.spef: flow/extract.tcl $(FLOW_DIR)/%.odb
+	EXTRACT_DEF=$(FLOW_DIR)/$*.def EXTRACT_SPEF=$@ $(EXTRACTOR) flow/extract.tcl \
+	  > $(FLOW_DIR)/logs/$*_extract.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$*_extract.log; exit 1; }
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/8_finish.odb
 
@@ -61,9 +70,10 @@ $(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/8_finish.odb
 	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/gds.log; exit 1; }
 
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish gds
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/7_1_eco.odb $(FLOW_DIR)/7_1_eco.spef
 finish: $(FLOW_DIR)/8_finish.odb
 gds: $(FLOW_DIR)/final.gds
 flow: gds

@@ -20,21 +20,6 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 
 # Global route
-# The router can end with a few gcells over their adjusted capacity, and
-# says so only in its congestion report, so the stage counts the markers
-# of that report and stops on any.
-proc check_overflow {step} {
-  set overflow 0
-  foreach category [[ord::get_db_block] getMarkerCategories] {
-    if {[$category getName] == "Global route"} {
-      set overflow [$category getMarkerCount]
-    }
-  }
-  if {$overflow > 0} {
-    utl::error FLW 70 "$overflow gcells overflow after $step"
-  }
-}
-
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 check_overflow "global route"
 
@@ -79,40 +64,13 @@ detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # Check
 drt::check_drc -output_file $build/reports/drc_check.rpt
-set markers 0
-set marker_lines {}
-foreach category [[ord::get_db_block] getMarkerCategories] {
-  if {[$category getName] != "DRC"} {
-    continue
-  }
-  foreach marker [$category getAllMarkers] {
-    incr markers
-    if {[llength $marker_lines] < 50} {
-      set box [$marker getBBox]
-      lappend marker_lines [format "%-40s %10.3f %10.3f  %s" [[$marker getCategory] getName] \
-                              [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-                              [$marker getComment]]
-    }
-  }
-}
-puts "DRC markers: $markers"
-foreach line $marker_lines {
-  puts "  $line"
-}
+set markers [count_drc_markers]
 puts $report [format "%-38s %10d" "DRC markers after routing" $markers]
 flush $report
 
 # Results
-# The DEF is written before extraction, which drops the router's patches.
+# The timing on extracted wires follows in the ECO stage, from this DEF.
 write_db $build/7_route.odb
 write_def $build/7_route.def
-
-# Timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_route.spef
-read_spef $build/7_route.spef
 puts $report [format "%-38s %10d" "placed cells" [count_cells]]
-puts $report [format "%-38s %10.1f ps" "WNS setup, shift, extracted" [sta::worst_slack -max]]
-puts $report [format "%-38s %10.1f ps" "WNS hold, shift, extracted" [sta::worst_slack -min]]
-puts $report [format "%-38s %10.1f ps" "TNS hold, shift, extracted" [sta::total_negative_slack -min]]
 close $report

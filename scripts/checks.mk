@@ -36,8 +36,8 @@ check-flow-negative: $(CHECK_DEF)
 	@echo "check-flow-negative: the unmatched constraint was refused"
 
 # Clock skew and insertion of the routed layout in both modes at every corner
-CLOCK_DB ?= $(FLOW_DIR)/7_route.odb
-CLOCK_SPEF ?= $(FLOW_DIR)/7_route.spef
+CLOCK_DB ?= $(FLOW_DIR)/7_1_eco.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/7_1_eco.spef
 CLOCK_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 PNR ?= openroad -exit -no_init
 
@@ -92,8 +92,8 @@ clock-slew-negative: $(CLOCK_DB) $(CLOCK_SPEF)
 
 # Gray pointers into their first synchronizer stages, routed layout at SS
 # with TT and FF beside. The width of every bus follows EB_DEPTH.
-GRAY_DEF ?= $(FLOW_DIR)/7_route.def
-GRAY_SPEF ?= $(FLOW_DIR)/7_route.spef
+GRAY_DEF ?= $(FLOW_DIR)/7_1_eco.def
+GRAY_SPEF ?= $(FLOW_DIR)/7_1_eco.spef
 GRAY_REPORT ?= $(FLOW_DIR)/reports/gray_report.rpt
 GRAY_NEGATIVE_REPORT ?= $(FLOW_DIR)/reports/gray_report_negative.rpt
 
