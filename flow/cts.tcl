@@ -65,7 +65,7 @@ proc tree_port {net} {
 
 # Each SRAM takes the leaf net of the nearest register on its own clock
 # whose leaf carries no other SRAM. Two of them on one leaf, 50 fF, slowed
-# its edges to 66 ps at SS even behind the strongest buffer.
+# its edges to 66 ps at SS even behind a BUFx16f.
 set registers {}
 set sram_leaves {}
 foreach inst [$block getInsts] {
