@@ -151,6 +151,19 @@ Checks of the new layout
   PASS  clocks       25 of 25 items passed, 1536 s
   figures: wire_length_um=6.2118e+05 period_ns=0.94118 setup_slack_ns=0.072587 hold_slack_ns=0.011781
 
+``signoff run signoff/tuff_fps.toml --only
+sdc,constrained,exceptions,crossings --out build/signoff_sdc`` passed
+crossings, constrained and exceptions, and failed one item of sdc::
+
+  FAIL  sdc          24 of 25 items passed, 1836 s
+        fail input_delay/func: hresetn: no [[timing.port]] gives input_ns (the SDC has [0, 1.2] ns against the mean clock arrival at SS)
+
+The sign-off configuration now gives ``hresetn`` the AHB-Lite inputs'
+budget in a ``[[timing.port]]`` entry of its own, and ``--only sdc --out
+build/signoff_sdc2`` on it passed::
+
+  PASS  sdc          25 of 25 items passed, 1600 s
+
 Sign-off's clock figures are a skew of 30.4 ps, a latency of 244 ps and a
 clock slew at TT of 44.0 ps (48.7 ps on the signed-off layout). The
 router's own check found no DRC marker after routing and none after the

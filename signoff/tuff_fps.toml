@@ -41,6 +41,12 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
+# hresetn is synchronous to hclk and keeps the AHB-Lite inputs' budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.2]
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
