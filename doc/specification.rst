@@ -455,6 +455,69 @@ The rx period is 781.25 MHz plus 100 ppm. Setup uncertainty is 3% of
 each period and hold uncertainty 8 ps. OCV is 5% early and late, and the
 SRAMs, which have a typical view only, get a 10% derate.
 
+Clock slew
+~~~~~~~~~~
+
+Every pin of the clock trees, from the root buffers to the register and
+SRAM clock pins, must see an edge of at most 65 ps at SS, in both modes.
+The constraints of both modes set it with ``set_max_transition
+-clock_path``, so it binds at the other corners too, where the edges are
+faster. The limit comes from the SS tables of the clock pins of the cells
+that the layout uses. A slower edge lengthens a register's clock-to-output
+delay and its hold requirement, and we hold each growth to less than 15 ps
+over a sharp edge of 20 ps, about half the core clock's setup uncertainty,
+so that an edge that is slow at one register and sharp at its neighbour
+costs no more than the tree's uncertainty already allows. On the 5 ps
+steps, 65 ps is the largest slew that keeps every type within it:
+
+========================= ============ ================= ===================
+Cell (SS)                 Registers    Clock-to-output   Hold requirement
+                                       growth at 65 ps   growth at 65 ps
+========================= ============ ================= ===================
+``SDFHx1`` RVT            22,536       13.6 ps           14.2 ps (SE)
+``SDFHx1..x3`` LVT        28           8.5 ps            10.2 ps
+``DFFASRHQNx1`` RVT, SLVT 10           13.8 ps           13.2 ps
+``ICGx2`` RVT (GCLK)      48 gates     11.9 ps           5.6 ps (ENA)
+========================= ============ ================= ===================
+
+At 70 ps the RVT scan flop already grows by 15.0 ps in clock-to-output and
+15.7 ps in its scan-enable hold. Setup requirements shrink with a slower
+clock edge and give no bound. The SRAM views are flat over their whole
+characterized clock slew, 9 to 227 ps (clock-to-output 218 ps, setup and
+hold 50 ps), so they give no bound either. The cell tables reach 320 ps.
+
+The tree stage meets the limit with room for the extraction. It hangs each
+SRAM on a leaf of its own, since two SRAM clock pins (50 fF) on one leaf
+slowed it to 66 ps at SS behind a BUFx16f. Every clock port drives one
+buffer beside its pin, so that the port's driver never sees the wire to a
+distant root (70 ps at SS on core_clk once). Every tree buffer that drives
+an edge over 60 ps at SS, by the stage's own estimate, is moved to the next
+stronger buffer. ``make clock-slew`` measures the slew at every tree pin of
+the routed layout, in both modes at SS, TT and FF, and fails on any pin over
+the limit. Sign-off's own clock check holds the register clock pins to
+60 ps at TT.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times, each time on a truer view of the wires, at FF
+and with ``scan_en`` free so that the shift paths are repaired as well. The
+tree stage times placement estimates and the routing stage global-route
+estimates, and both repair to a margin of 8 ps. That is how much better
+these estimates read hold than the extraction after routing. Over the
+endpoints within 20 ps of a miss on the layout signed off at commit
+eff3127, the placement estimate read hold better by at most 7.9 ps at the
+99th percentile in functional mode and 2.7 ps in shift mode, and the
+global-route estimate by 5.2 ps and 2.8 ps. The few endpoints beyond that
+(at most 24 ps) are left to the last repair.
+
+The ECO stage after routing extracts the wires as sign-off does, with the
+kit's rules and the cut layers' resistance, and repairs hold in both modes
+to 5 ps and setup to 0 ps. With the same parasitics the place-and-route
+session reads the worst hold 0.7 to 0.8 ps better than sign-off, and the
+wires of the new buffers are only estimated until the next extraction. The
+5 ps cover both.
+
 ===================================== ==================================================
 Crossing                              Scheme
 ===================================== ==================================================
@@ -476,7 +539,13 @@ that domain takes the synchronizer's output as a synchronous reset,
 because the ASAP7 scan flop has no asynchronous reset. ``hresetn`` is
 used as it comes, as the hclk domain's synchronous reset, because AMBA
 releases it on an ``hclk`` edge and the first transfer after it must be
-taken.
+taken. The constraints therefore time it as a bus input, 1.2 ns from the
+mean arrival of ``hclk`` at most and 0 ps at least, with its hold checked at
+every corner. In shift mode it is an input of the scan clock like every
+other port. Its one path into core_clk, to the core side's synchronizer, is
+a crossing. It is bounded at one bus period from the ``hclk`` edge, input
+delay included, so the core side sees a release within the bus cycle in
+which the hclk side does, and it has no hold check.
 
 A reset reaches another domain only through a two-flop synchronizer in
 that domain, for both its assertion and its release. Each end of a
