@@ -30,7 +30,9 @@ File                           Contents
                                of all eight pointer buses)
 ============================== ======================================================
 
-The kit has one set of extraction rules, so the SPEF serves every corner.
+The SPEF is extracted from the final DEF with the kit's rules and its cut
+resistances, as sign-off extracts it. The kit has one set of extraction
+rules, so the SPEF serves every corner.
 The SRAMs have typical timing views only, so every path through them in
 the timing models is an estimate, taken with a 10% derate.
 

@@ -95,16 +95,22 @@ flow: route-picture
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS := $(HANDOFF_DIR)/tuff_fps.gds $(HANDOFF_DIR)/tuff_fps.v $(HANDOFF_DIR)/tuff_fps.lef \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tuff_fps_$(corner).lib)
+                 $(HANDOFF_DIR)/tuff_fps.spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tuff_fps_$(corner).lib)
 export HANDOFF_DIR
 
 $(HANDOFF_DIR)/tuff_fps.lef: flow/handoff.tcl flow/corners.tcl $(FLOW_DIR)/8_finish.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 	@mkdir -p $(HANDOFF_DIR)
 	$(PNR) $< > $(HANDOFF_DIR)/handoff.log 2>&1 || { tail -30 $(HANDOFF_DIR)/handoff.log; exit 1; }
 
+# The final layout's wires, extracted as for the flow's timing after routing
+$(HANDOFF_DIR)/tuff_fps.spef: flow/extract.tcl $(FLOW_DIR)/8_finish.odb
+	@mkdir -p $(HANDOFF_DIR)
+	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_SPEF=$@ $(EXTRACTOR) flow/extract.tcl \
+	  > $(HANDOFF_DIR)/extract.log 2>&1 || { tail -30 $(HANDOFF_DIR)/extract.log; exit 1; }
+
 # A session for each corner, since with several corners loaded every model
 # would get the slow corner's clock-to-output delays
-$(HANDOFF_DIR)/tuff_fps_%.lib: flow/timing_model.tcl $(HANDOFF_DIR)/tuff_fps.lef
+$(HANDOFF_DIR)/tuff_fps_%.lib: flow/timing_model.tcl $(HANDOFF_DIR)/tuff_fps.lef $(HANDOFF_DIR)/tuff_fps.spef
 	HANDOFF_CORNER=$* $(PNR) $< > $(HANDOFF_DIR)/timing_model_$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF_DIR)/timing_model_$*.log; exit 1; }
 

@@ -1,4 +1,4 @@
-# Hand-off views of the final layout: abstract, parasitics and the constraints of each mode
+# Hand-off views of the final layout: abstract and the constraints of each mode
 
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build/8_finish.odb
@@ -57,11 +57,6 @@ set lef_file [open $handoff/tuff_fps.lef w]
 puts -nonewline $lef_file [join $lines "\n"]
 close $lef_file
 puts "abstract: $cut blockages cut back to the L"
-
-# Parasitics
-# The kit has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/tuff_fps.spef
 
 # Constraints
 # Each mode is written out after the tree, so that the port budgets stand
