@@ -118,10 +118,31 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - notch_trial.rst
+   * - 11
+     - routed, ECO on extracted wires; hresetn hold, clock slew
+     - 12
+     - 72.6
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 47,057
+     - timing_closure.rst
+   * - 12
+     - hand-off views read back and checked
+     - 12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 47,057
+     - handoff.rst
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with
 extracted parasitics (``make clock-report``); run 2's sign-off check of
 slack and electrical rules read 96.6 ps of setup and 5.4 ps of hold.
 Run 10's slack is that of the sign-off command's slack check on its
-layout.
+layout, and run 11's that of its slack check on the layout of commit
+686178a, whose ECO stage repairs hold on the same extraction.
