@@ -126,7 +126,8 @@ $(HANDOFF_DIR)/tuff_fps.v: $(FLOW_DIR)/8_finish.odb
 handoff-views: $(HANDOFF_VIEWS) gray-report
 	cp $(GRAY_REPORT) $(HANDOFF_DIR)/tuff_fps_gray_buses.rpt
 
-handoff: handoff-check
+# The abstract is also routed in a small top, to every signal pin
+handoff: handoff-check top-trial
 	ls -l $(HANDOFF_DIR)
 
 # A netlist grown past the utilization ceiling must stop the floorplan
