@@ -2,20 +2,20 @@ name,figure,value
 tuff_fps,bench_cycles,164697
 tuff_fps,bench_lane_blocks_per_cycle,2
 tuff_fps,bench_output_blocks_per_cycle,1.47068
-tuff_fps,bench_release_ns,133048
+tuff_fps,bench_release_ns,133046
 tuff_fps,bench_skew_blocks,920
-tuff_fps,bench_window_end_ns,144357
-tuff_fps,bench_window_start_ns,134357
-tuff_fps,cell_area_um2,13684.9
+tuff_fps,bench_window_end_ns,144354
+tuff_fps,bench_window_start_ns,134354
+tuff_fps,cell_area_um2,13899.4
 tuff_fps,core_area_um2,61599.9
 tuff_fps,die_area_um2,62743
-tuff_fps,excepted_endpoints,5832
+tuff_fps,excepted_endpoints,3410
 tuff_fps,exceptions,18
-tuff_fps,hold_slack_ns,0.006675
-tuff_fps,max_delays_ns,5.34118
+tuff_fps,hold_slack_ns,0.011959
+tuff_fps,max_delays_ns,4.14118
 tuff_fps,period_ns,0.94118
-tuff_fps,power_mw,101.643
-tuff_fps,setup_slack_ns,0.093047
-tuff_fps,synth_cells,63205
-tuff_fps,timed_endpoints,93564
-tuff_fps,wire_length_um,619432
+tuff_fps,power_mw,100.915
+tuff_fps,setup_slack_ns,0.052774
+tuff_fps,synth_cells,63710
+tuff_fps,timed_endpoints,93108
+tuff_fps,wire_length_um,631162
