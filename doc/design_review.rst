@@ -204,11 +204,21 @@ the run records give the figures.
      - The notch pins (``dmx0_*``, ``dmx1_*``, ``core_clk``, ``core_rst_n``) stopped 0.1 um inside the notch edges, under the abstract's blockage. A top-level trial with a stand-in cell at each of the 947 signal pins gave 816 shorts at the 272 notch pins, and OpenROAD's router found no access point for ``core_clk``
      - The pins end on the edge. The block's own router took the notch blockage for metal of no net touching each pin, so the floorplan cuts that blockage back by 0.072 um (the spacing to wide metal) around each pin end on M4 and M5. Block route and trial both give 0 markers and 0 open nets
      - ``make top-trial`` (west, south and notch edges) and ``top-trial-negative``; floorplan check item ``pin_edges``; run record *Notch pins at the top level*
+   * - H-2
+     - medium
+     - ``hresetn`` had a 1200 ps max delay from the port and no hold check, so its short paths into hclk registers were never checked for hold. At FF on the signed-off layout a min-delay report from the port found no paths
+     - ``hresetn`` is timed as the bus input it is, 0 to 1.2 ns from the mean arrival of ``hclk`` with its hold checked at every corner. Only its crossing into the core side's synchronizer keeps a bound of one bus period with no hold check. Sign-off reads 32.6 ps of hold on its paths at FF (func) and 28.7 ps (shift)
+     - sign-off slack, crossings, constrained and sdc; run record *Timing closure run*
    * - H-3
      - medium
      - The floorplan derived the outline from each netlist's cell area, so a later netlist could move the outline, the pins and the SRAMs
      - The frozen box and notch are numbers in the floorplan. It reports the utilization of the L (49.8% at the frozen netlist) and stops above a ceiling of 52%, the utilization the outline was sized for
      - ``make floorplan-negative`` (a netlist grown to 53.1% must stop); specification, Floorplan
+   * - H-5
+     - medium
+     - The constraints set no clock slew limit, and only the slew at typical was recorded. Measured at every clock tree pin, the signed-off layout reached 65.9 ps at SS on one leaf that carried both 256x128 SRAMs of lane 0
+     - A limit of 65 ps at SS, derived from the SS clock-pin tables of the register types in use (less than 15 ps growth of clock-to-output and hold), is set in both modes. Each SRAM hangs on a leaf of its own, and a buffer stands beside each clock pin. Worst pin 53.1 ps at SS
+     - ``make clock-slew`` (both modes, SS, TT and FF, in ``make signoff``) and ``make clock-slew-negative``
    * - H-6a
      - medium
      - With the protection lanes 660 ns early, the capacity alarm took working out just after both groups were released, before the first advance. Protection's first pair reached the output registers before the select copies followed the leave, and the output began at block 327378, two blocks after the frame start
@@ -224,6 +234,11 @@ the run records give the figures.
      - Three mutants survived the sign-off mutant check: 14 (lane 0's rx reset synchronizer releases one edge early), 16 (lane 1's multiframe flag inverted) and 102 (lane 1's delay-line ``in_ready_history`` loses its reset)
      - 16: a run that needs multiframe lock on lane 1 with the two OMF changes an odd number of core cycles apart. 14: proved equal, by equivalence under reset, to the original with the port reset released one edge earlier, which the specification allows. 102: proved equal to the original under every core reset of at least the 20 ns minimum, by k-induction
      - bench ``test=multiframe_lock`` (sign-off extra bench; the sign-off mutant check reports 16 caught); ``make mutant-proofs`` and ``mutant-proofs-negative``
+   * - H-8
+     - medium
+     - The flow's extraction read the shortest paths 5 to 11 ps worse than sign-off's (hold at FF in shift mode -3.0 ps by the flow, +8.2 ps by sign-off), so hold repair worked on other paths than sign-off sees. The router's own extraction ignores the cut resistances and reads about 13% more capacitance
+     - Routed DEFs are extracted as sign-off extracts them (the kit's rules and cut resistances, one SPEF read into each corner), and an ECO stage on the routed database repairs hold in both modes to 5 ps on that extraction. The flow then read 72.5 ps of setup and 11.7 ps of hold where sign-off read 72.6 and 11.8 ps
+     - sign-off slack; flow report of the ECO stage; run record *Timing closure run*
    * - H-9
      - medium
      - The hand-off views were written but not read back. A check of each view found the shift-mode SDC written into a mode that is never timed, so none of its 1,882 port budgets counted from a register and the worst port hold read -203 ps

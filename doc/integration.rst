@@ -200,9 +200,9 @@ pitch in both layers over the whole L. Signals use M1 to M7 only, so the
 top can route over the block on M8 and M9 only where it extends the
 block's own straps. The static IR drop inside the block, fed at its M9
 pins with the SRAMs at 3.0 mW (256x128) and 0.8 mW (256x32) and the logic
-at the workload's activity, is 1.57% (11.0 mV) per rail. The specification
-allows 3% per rail in all, so the top's grid may drop at most 1.4% up to
-the block's M9 pins.
+at the workload's activity, is 1.70% (11.9 mV) per rail (eighth sign-off
+run). The specification allows 3% per rail in all, so the top's grid may
+drop at most 1.3% up to the block's M9 pins.
 
 SRAM power
 ----------
@@ -212,8 +212,9 @@ delay line) have no power data of their own beyond the kit's typical
 view. Sign-off counts each one at its Liberty's figure for the workload
 (about 3.0 mW each, 36.3 mW in all, nearly all of it internal power) and
 adds the specification's estimate of 3.0 mW for each 256x128 and 0.8 mW
-for each 256x32 (27.2 mW in all) on top. Of the 101.8 mW that the block
-draws on the workload, 63.5 mW is the SRAMs' share by that count. The
+for each 256x32 (27.2 mW in all) on top. Of the 100.9 mW that the block
+draws on the workload (eighth sign-off run), 63.5 mW is the SRAMs' share
+by that count. The
 figure is an estimate and most likely high, since the two parts overlap.
 The IR drop above is taken at that power.
 
@@ -222,7 +223,8 @@ Clocks and port budgets
 
 The six clock trees are built to one insertion target, so the registers
 of every domain see their clock at about the same delay from its pin:
-234 to 271 ps at SS, with 31.5 ps of skew in core_clk. The timing models carry
+252 to 282 ps at SS, with 27.1 ps of skew in core_clk (eighth sign-off
+run). The timing models carry
 the clock tree delay of each clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and the top balances its own clock tree to the
 demux against that figure.
@@ -323,8 +325,8 @@ Chain Domain       Registers  Note
 1     rx_clk1      1,821
 2     rx_clk2      1,821
 3     rx_clk3      1,821
-4-13  core_clk     1,406 to
-                   1,407
+4-13  core_clk     1,394 to
+                   1,395
 14    hclk         608
 15    hclk         609
 ===== ============ ========== =========================================

@@ -272,3 +272,46 @@ After the sixth run, ``make handoff`` on the same checkout built every
 hand-off view in about six minutes, exit 0: GDS, abstract LEF, timing
 models at SS, TT and FF, netlist, SPEF, the SDC of each mode and the
 Gray-bus report (doc/integration.rst lists them).
+
+Seventh run: the release candidate, with the record renewed
+-----------------------------------------------------------
+
+The findings before release (design review, H-1 to H-9) changed the RTL
+twice, the constraints, the tree stage, the floorplan's pins and outline,
+and added an ECO stage that repairs hold on sign-off's extraction. The
+recorded figures were bound to move, so ``make signoff
+SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 7051863, with an
+empty build folder and an empty HOME, and wrote the new figures to
+runs/signoff.csv instead of comparing them::
+
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tuff_fps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The whole target took 58 minutes and ended with exit 0, with every one of
+the project's own checks passing. The figures moved as follows:
+
+=========================== ============== ==============
+Figure                      Sixth run      Seventh run
+=========================== ============== ==============
+setup slack, func, SS       93.0 ps        52.8 ps
+hold slack, FF              6.7 ps         12.0 ps
+excepted endpoints          5,832          3,410
+max delays, sum             5.34 ns        4.14 ns
+synthesized cells           63,205         63,710
+placed cells                79,054         81,145
+cell area                   13,684.9 um2   13,899.4 um2
+wire length                 619,432 um     631,162 um
+power on the workload       101.6 mW       100.9 mW
+=========================== ============== ==============
+
+Setup lost 40 ps. The worst setup path at SS is now a bounded crossing,
+lane 0's rx reset from its synchronizer to the core side's first stage
+(``g_lane[0].u_rx_rst_to_core.sync_first``), 52.8 ps inside its bound. On
+the layout of the timing closure run, before the two RTL changes were
+merged, the worst was a register path at 72.6 ps (run record *Timing
+closure run*). Hold gained 5 ps from the ECO stage, which repairs both modes on sign-off's
+extraction with a 5 ps margin and added 2,193 buffers. The excepted
+endpoints and max delays fell because ``hresetn`` is now timed as a bus
+input with its hold checked, not bounded by a max delay. The renewed
+runs/signoff.csv is committed as 63bbd31, which is otherwise the same
+code, and the eighth run checks it.
