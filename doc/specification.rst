@@ -602,9 +602,10 @@ Size
 
 The plan estimated about 26,000 synthesized and 50,000 placed cells. The
 trial synthesis gave 61,173 cells at ``EB_DEPTH`` = 8 and 63,217 at 12,
-and the routed design holds 77,930 to 79,509 cells at 12 (79,054 on the
-signed-off layout), with about 7,000 hold buffers and 1,150 clock
-buffers. The delay lines (about 6,500 cells
+and the routed design held 77,930 to 79,853 cells at 12 before the ECO
+stage, with about 7,000 hold buffers and 1,150 clock buffers. The release
+layout holds 81,145 (63,710 synthesized), since the ECO stage on
+sign-off's extraction adds about 2,200 hold buffers. The delay lines (about 6,500 cells
 a lane) and the register block (about 8,200) make most of the
 difference. ``EB_DEPTH`` is 12 although the count alone would call for 6,
 because the capacity alarm needs the entries (see the elastic buffer
