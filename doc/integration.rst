@@ -91,10 +91,10 @@ that no view carries another corner's clock-to-output. The slow model
 passed off as the fast one (the negative case) fails there by 483 ps.
 
 The bound is 2 ps. Any error in the model goes straight into every port
-path that the top times through it, and hold at the ports is thin, with
-6.7 ps as the worst slack at FF in functional mode (sixth sign-off run).
-A model that is 2 ps optimistic still leaves that path 4.7 ps positive at
-the top. 2 ps is also a quarter of the 8 ps hold uncertainty of every
+path that the top times through it, and hold at the ports is thin. It
+was 6.7 ps at FF in functional mode when the bound was set (sixth sign-off
+run), and a model 2 ps optimistic still leaves such a path 4.7 ps positive
+at the top. On the release layout the worst port hold is 18.0 ps. 2 ps is also a quarter of the 8 ps hold uncertainty of every
 clock.
 
 The figures come from ``make handoff`` at commit 58e25b6, on the layout
@@ -248,12 +248,13 @@ every arc of the model, and the top would read hold at the ports better
 than it is. Exceptions with ``-through`` or ``-to`` are left out of the
 models, which can only make them tighter.
 
-Hold at the ports is thin. The worst hold slack at FF in functional mode
-is 6.7 ps, from ``rx2_status[0]`` to its input register, and the other
-lane inputs follow within a few picoseconds; in shift mode it is 8.2 ps.
-These paths count from a minimum input delay of 0 ps, so the top must
-deliver the lane inputs no earlier than that after the clock at the
-block's registers.
+Hold at the ports is the tightest port timing. On the release layout the
+worst port hold at FF is 18.0 ps in functional mode and 22.5 ps in shift
+mode (``make handoff`` on commit 63bbd31, the block's own constraints).
+The worst are the lane inputs (``rx3_data[9]`` in functional mode) and,
+in shift mode, ``scan_in[12]``, which count from a minimum input delay of
+0 ps. The top must deliver them no earlier than that after the clock at
+the block's registers.
 
 Modes
 -----

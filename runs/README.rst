@@ -138,6 +138,26 @@ the L outline's. A run's record is the .rst file named in its row.
      - n/a
      - 47,057
      - handoff.rst
+   * - 13
+     - sign-off, make signoff --record on the release candidate
+     - 12
+     - 52.8
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (seventh run)
+   * - 14
+     - sign-off, make signoff and make handoff, release 1.0: SIGNOFF PASS
+     - 12
+     - 52.8
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (eighth run)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with

@@ -213,3 +213,35 @@ repeated here. The checksum only shows that the hand-off copy is the file
 it judged. The SPEF check tells only whether each net is annotated, not
 whether its values are right. The timing models cover functional mode
 only, as they are written.
+
+Release 1.0
+-----------
+
+``make handoff`` on the clone of commit 63bbd31 that the eighth sign-off
+run had built (runs/signoff.rst), with an empty HOME, took 12 minutes and
+ended with exit 0. It built every view, read each one back, and routed
+the abstract in the top-level trial::
+
+  PASS  pin_edges                0 pin shapes off the edge of the L
+  PASS  parasitics               0 signal nets without parasitics, 0 partly annotated
+  largest difference at SS: 1.38 ps over 1866 port checks
+  largest difference at TT: 0.79 ps over 1866 port checks
+  largest difference at FF: 0.78 ps over 1866 port checks
+  HANDOFF CHECK PASS
+  total           947        0      0        0
+  TOP TRIAL PASS
+
+The GDS in build/handoff is the file that the eighth run judged, with
+sha256 f21ecfacbb9e7afebd1d21ba1934c6dfa8c0ba66cc58f5d16786b6e38f25c44e.
+The SPEF is now extracted from the final DEF as sign-off extracts it, and
+it annotates every signal net of the hand-off netlist. Each timing model
+agrees with the flat block at its own corner to within 1.38 ps, all of it
+pessimistic but 0.07 ps, and its latest output is its own corner's
+(1,021.45 ps at SS, 696.77 ps at TT, 514.01 ps at FF in the model, against
+1,020.18, 696.00 and 513.23 ps flat). The models carry two checks that the
+flat block does not make, setup and hold of ``hresetn`` against
+``core_clk``, because the models leave out exceptions with ``-to``. Each
+mode's SDC gave the block's own clocks and budgets, with every budget
+counted from a register. The worst port hold read 17.87 ps in functional
+mode and 21.46 ps in shift mode with the hand-off SDC, against 17.97 and
+22.48 ps with the block's own constraints.

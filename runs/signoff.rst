@@ -315,3 +315,46 @@ endpoints and max delays fell because ``hresetn`` is now timed as a bus
 input with its hold checked, not bounded by a max delay. The renewed
 runs/signoff.csv is committed as 63bbd31, which is otherwise the same
 code, and the eighth run checks it.
+
+Eighth run: release 1.0
+-----------------------
+
+``make signoff`` on a fresh clone of commit 63bbd31 (the seventh run's
+code with the renewed record), with an empty build folder and an empty
+HOME. Synthesis and the layout repeated the seventh run exactly (the same
+final DEF, byte for byte), and every recorded figure was compared::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tuff_fps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures: setup slack 52.8 ps at SS (func) and 5,696 ps (shift), hold
+slack 12.0 ps at FF in both modes, clock skew 30.3 ps, clock latency
+251 ps, clock slew at TT 46.2 ps, port skew 12.7 ps, power 100.9 mW on
+the workload, IR drop 1.70% (11.9 mV), 81,145 placed cells (63,710
+synthesized), no router or DRC violation, coverage 98.9% of lines and
+98.7% of branches by the design's own bench alone, mutants 96.7% of the
+draw with the extra bench (93.3% by the design's own bench alone) and 95%
+of the control draw. The
+survivors are 14 and 102, which the mutant proofs answer.
+
+The whole target took 56 minutes and ended with exit 0. The project's
+own checks in it all passed:
+
+================= ===========================================================
+Check             Result
+================= ===========================================================
+clock-report      PASS in both modes at SS, TT and FF; worst skew 31.9 ps
+                  (core_clk and scan_clk, FF), insertion 281.8 ps at SS
+clock-slew        PASS in both modes at SS, TT and FF; worst pin 53.1 ps at
+                  SS against 65 ps
+gray-report       PASS, worst bit 196.8 ps, worst bit-to-bit skew 30.6 ps
+slvt-share        PASS, 1.22% of 81,145 logic cells
+check-floorplan   PASS, every pin on its edge, 16 chains
+sim-four-state    PASS, synthesized netlist from an unknown power-up, and
+                  final netlist with the test pins low from power-up
+sim-scan          PASS, 16 chains flushed, 0 edges wrong
+================= ===========================================================
+
+This run signs release 1.0 off. The off-list tests ``make -C tb covered``
+(two misses, in signoff/pending) and ``make -C tb multiframe`` are not part
+of it.
