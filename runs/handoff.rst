@@ -235,8 +235,8 @@ The GDS in build/handoff is the file that the eighth run judged, with
 sha256 f21ecfacbb9e7afebd1d21ba1934c6dfa8c0ba66cc58f5d16786b6e38f25c44e.
 The SPEF is now extracted from the final DEF as sign-off extracts it, and
 it annotates every signal net of the hand-off netlist. Each timing model
-agrees with the flat block at its own corner to within 1.38 ps, all of it
-pessimistic but 0.07 ps, and its latest output is its own corner's
+agrees with the flat block at its own corner to within 1.38 ps, with no
+check more than 0.01 ps optimistic, and its latest output is its own corner's
 (1,021.45 ps at SS, 696.77 ps at TT, 514.01 ps at FF in the model, against
 1,020.18, 696.00 and 513.23 ps flat). The models carry two checks that the
 flat block does not make, setup and hold of ``hresetn`` against
