@@ -158,6 +158,16 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (eighth run)
+   * - 15
+     - sign-off, --release on the release build: SIGNOFF PASS
+     - 12
+     - 52.8
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (release bars)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with

@@ -358,3 +358,34 @@ sim-scan          PASS, 16 chains flushed, 0 edges wrong
 This run signs release 1.0 off. The off-list tests ``make -C tb covered``
 (two misses, in signoff/pending) and ``make -C tb multiframe`` are not part
 of it.
+
+Release bars on the release build
+---------------------------------
+
+``signoff run signoff/tuff_fps.toml --release`` ran on the build folder of
+the eighth run (commit 63bbd31), with an empty HOME. It took 37 minutes
+and ended with exit 0::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tuff_fps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It refused nothing. At a release the extra bench no longer counts, so
+mutant 16, which only multiframe_lock catches, is listed as a survivor
+with 14 and 102, and the mutant bars are met by the design's own bench
+alone (93.3% of the draw, 95% of the control draw). Coverage is likewise
+judged on the design's own bench (98.9% of lines, 98.7% of branches). Its
+notes also say that 7 of 68,969 compare points of the rtl check rest on
+20,000 random cycles rather than a proof, that ``hresetn``'s crossing is
+listed with a reason and not verified, and that every figure touching the
+SRAMs (timing, power, IR drop) is an estimate, since their views are
+typical only. The sign-off command does not judge the project's own
+pending rows (size, skew margin and the covered-skew test), so the release
+bars leave them open, as signoff/pending lists them.
+
+Not checked in these runs: the off-list bench targets ``make -C tb
+covered`` and ``multiframe``, multiframe_lock at gate level (about an hour
+a start), and the hand-off models in OpenSTA (``make
+handoff-check-open-timer``, which differs by up to 20 ps on the AHB-Lite
+ports, run record *Hand-off checks*). The sign-off bench check took 63 to
+88 s for all its runs in these runs, on a machine with other jobs, over
+the 40 s that the sign-off command asks of them.
