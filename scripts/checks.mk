@@ -158,3 +158,40 @@ slvt-share-negative: $(SLVT_DEF)
 	grep -q "^FAIL  slvt_share" $(SLVT_NEGATIVE_REPORT)
 	grep -q "^PASS  names" $(SLVT_NEGATIVE_REPORT)
 	@echo "slvt-share-negative: the swapped inverters and buffers were refused"
+
+# Placed cells and workload power by kind, unit and hold endpoint, from the
+# stage databases of FLOW_DIR and the power run of a sign-off folder
+CENSUS_SIGNOFF ?= build/signoff
+CENSUS_REPORT ?= $(FLOW_DIR)/reports/cell_census.rpt
+CENSUS_NEGATIVE_REPORT ?= $(dir $(CENSUS_REPORT))cell_census_negative.rpt
+CENSUS_TRUNCATED ?= $(dir $(CENSUS_REPORT))instances_truncated.tsv
+
+.PHONY: census census-negative
+
+census:
+	@mkdir -p $(dir $(CENSUS_REPORT))
+	@rm -f $(CENSUS_REPORT)
+	CENSUS_FLOW=$(FLOW_DIR) CENSUS_SIGNOFF=$(CENSUS_SIGNOFF) CENSUS_REPORT=$(CENSUS_REPORT) \
+	  $(PNR) scripts/cell_census.tcl > $(CENSUS_REPORT:.rpt=.log) 2>&1; \
+	  status=$$?; \
+	  if test -s $(CENSUS_REPORT); then cat $(CENSUS_REPORT); else tail -30 $(CENSUS_REPORT:.rpt=.log); fi; \
+	  test $$status -eq 0 && grep -q "^CELL CENSUS PASS" $(CENSUS_REPORT)
+
+# The power table cut short must fail the census, and so must a sign-off
+# folder without its reports
+census-negative:
+	@mkdir -p $(dir $(CENSUS_NEGATIVE_REPORT))
+	@rm -f $(CENSUS_NEGATIVE_REPORT)
+	sed -f tests/cases/census_truncated_power.sed $(CENSUS_SIGNOFF)/power/instances.tsv > $(CENSUS_TRUNCATED)
+	! cmp -s $(CENSUS_SIGNOFF)/power/instances.tsv $(CENSUS_TRUNCATED)
+	! CENSUS_FLOW=$(FLOW_DIR) CENSUS_SIGNOFF=$(CENSUS_SIGNOFF) CENSUS_POWER=$(CENSUS_TRUNCATED) \
+	  CENSUS_REPORT=$(CENSUS_NEGATIVE_REPORT) $(PNR) scripts/cell_census.tcl > $(CENSUS_NEGATIVE_REPORT:.rpt=.log) 2>&1
+	grep -E "^(PASS|FAIL)" $(CENSUS_NEGATIVE_REPORT)
+	grep -q "^FAIL  power_table .* [1-9][0-9]* cells of the layout without a row" $(CENSUS_NEGATIVE_REPORT)
+	grep -q "^CELL CENSUS FAIL" $(CENSUS_NEGATIVE_REPORT)
+	@echo "census-negative: the truncated power table was refused"
+	@rm -f $(CENSUS_NEGATIVE_REPORT)
+	! CENSUS_FLOW=$(FLOW_DIR) CENSUS_SIGNOFF=$(dir $(CENSUS_REPORT))no_signoff \
+	  CENSUS_REPORT=$(CENSUS_NEGATIVE_REPORT) $(PNR) scripts/cell_census.tcl > $(CENSUS_NEGATIVE_REPORT:.rpt=.log) 2>&1
+	grep -q "^FAIL  inputs .*missing .*instances.tsv" $(CENSUS_NEGATIVE_REPORT)
+	@echo "census-negative: the sign-off folder without reports was refused"
