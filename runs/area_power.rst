@@ -1,0 +1,246 @@
+Where the cells and the power go
+================================
+
+This record counts the placed cells of the release 1.0 layout by kind and
+unit, traces the hold cells to the stage that added them and to the
+endpoints they pad, and splits the workload power the same way. It is the
+baseline for the area and power recovery of release 1.1, and the "After"
+columns are left for the layout of that release.
+
+The figures come from ``make census`` on the release 1.0 build (commit
+63bbd31, eighth sign-off run): the stage databases 5_place to 8_finish of
+its flow folder, and its sign-off folder's power table, activity
+annotation and report. The census reads the power table as sign-off
+wrote it, so power is at TT on sign-off's simulation of the workload,
+with the SRAMs at their own Liberty power. The command was::
+
+  make census FLOW_DIR=/var/cache/tuff-fps/runB_build/flow \
+    CENSUS_SIGNOFF=/var/cache/tuff-fps/runB_build/signoff \
+    CENSUS_REPORT=build/census/cell_census.rpt
+
+The report ends in ``CELL CENSUS PASS``: every cell has a kind, every
+logic, register, repair and hold cell has a unit, every cell of the layout
+has a row in the power table, and the count (81,145 placed cells) and the
+cells' power (37.444 mW) agree with sign-off's report. ``make
+census-negative`` shows the census failing on a power table cut off at
+line 300,000 and on a sign-off folder without its reports.
+
+Cells and power by kind
+-----------------------
+
+The hierarchy is flattened, but registers, SRAMs and the elastic buffers'
+clock gates keep their unit path in their names (``g_lane[2].u_eb...``,
+``u_regs...``). The 40,422 logic cells from synthesis have bare numbered
+names, so each takes the unit of the named cells it drives, nearest first;
+1,467 cells that drive no named cell take the unit of their drivers.
+Tree, root pad and port cells are placed by their names (``clkbuf_*``,
+``*_pad*``, ``input*``/``output*``), the scan enable tree by following
+``scan_en`` through buffers and inverters.
+
+=========================================== ======== ======== ======== ========
+Kind                                        Cells    mW       Cells    mW
+                                            1.0      1.0      After    After
+=========================================== ======== ======== ======== ========
+Registers                                   22,460   22.659
+of which clock pins (estimate below)                 20.389
+Logic from synthesis                        40,422    2.990
+Hold cells                                   9,778    0.810
+Placement and setup buffering                4,761    2.219
+Scan enable tree                             1,433    0.000
+Clock tree buffers                           1,170    8.354
+Port buffers                                   933    0.246
+Slew and capacitance repair                    118    0.091
+Clock gates of the elastic buffers              48    0.025
+Clock root pads and padding strings             22    0.050
+Placed cells, cells' power                  81,145   37.444
+SRAMs, Liberty power alone                      12   36.271
+Taps and end caps (not counted)              9,233
+Fill and decap (not counted)               598,694
+=========================================== ======== ======== ======== ========
+
+All 5,675 cells named ``rebuffer`` come from placement, not from the tree
+stage's setup repair (5,759 of them are already in 5_place). 1,428 of them
+are the inverters and buffers of the scan enable tree, which placement
+builds while ``scan_en`` is freed; they draw nothing on the workload,
+where ``scan_en`` is held at 0. The remaining 4,247 and 514 ``remap``
+cells form the buffering class.
+
+Sign-off's report gives 100.915 mW. The power table sums to 73.715 mW,
+and the difference is exactly 27.200 mW, the 3.0 mW per 256x128 and
+0.8 mW per 256x32 that the locked limits of release 1.0 added on top of
+the SRAMs' own Liberty power. By sign-off's own groups the census
+reproduces its figures: registers 22.659 mW, clock network (tree, root
+pads, clock gates) 8.428 mW, and the rest 6.357 mW.
+
+Register clock pins
+-------------------
+
+The power table gives a register's internal, switching and leakage power
+but not its pins. A register whose D and Q never toggled on the workload
+draws internal power for its clock pin alone, so the census takes the
+median internal power of those quiet registers, by cell, as every
+register's clock pin share. That gives 20.389 mW of the registers' 22.659
+mW to their clock pins, and 2.270 mW to data, output nets and leakage
+(0.043 mW of it on six rarely used register cells with fewer than five
+quiet instances, left unsplit). A second power run with the data pins'
+activity set to zero would check this estimate and was not made.
+
+Power by unit
+-------------
+
+Logic, repair and hold cells are counted in the unit they drive, as above.
+The clock tree (8.354 mW) and the port buffers belong to no unit.
+
+====================== ========= ======== ======= ======= ======== ========
+Unit (lanes summed)    Registers Logic    Setup   Hold    SRAMs    Total
+                       mW        mW       mW      mW      mW       mW
+====================== ========= ======== ======= ======= ======== ========
+u_delay_line           12.863    1.640    1.313   0.533   36.271   52.690
+u_regs                  3.041    0.004    0.215   0.000            3.265
+u_eb                    2.664    0.759    0.565   0.077            4.103
+u_monitor               2.649    0.560    0.107   0.002            3.322
+u_lane_rx               0.718    0.000    0.000   0.197            0.916
+u_aligner, u_selector,  0.724    0.027    0.019   0.000            0.769
+u_out0/1, syncs
+====================== ========= ======== ======= ======= ======== ========
+
+Hold cells
+----------
+
+Hold cells are told apart by name (``hold*``) and given the stage in
+whose database they first appear. None is removed later and the finishing
+stage adds none. The tree stage's 3,347 include 73 that setup repair's
+own hold pass inserted (``Inserted 73 hold buffers`` in 6_cts.log), so the
+three hold repairs of that stage added 3,274 as the flow report says.
+
+=========== ============ =========== =========
+Stage       Placed cells Hold cells  Added
+=========== ============ =========== =========
+5_place     69,200       0
+6_cts       74,714       3,347       3,347
+7_route     78,952       7,585       4,238
+7_1_eco     81,145       9,778       2,193
+8_finish    81,145       9,778       0
+=========== ============ =========== =========
+
+A chain starts at a hold cell that no hold cell drives and takes in every
+hold cell behind it. Its sinks are followed on through other buffers and
+logic (at most twelve cells) to the register, SRAM and port pins they
+reach, and the chain is classed by those pins in the order of the table.
+Only 5 of the 7,114 chains reach pins of more than one class, and each is
+counted once, in its first class. Same unit or between units is decided
+by the cell at the chain's start, found through any other buffers: 6,081
+chains start at a register, 566 at a port and 467 at logic.
+
+================================ ======= ======= ====== ======= ====== ====== =======
+Endpoint class                   Chains  Cells   6_cts  7_route 7_1_eco mW    After
+================================ ======= ======= ====== ======= ====== ====== =======
+Scan input (SI)                  5,013   5,071   79     3,174   1,818  0.078
+SRAM input                       1,229   3,315   2,691  395     229    0.520
+Register D from an input port    556     998     538    338     122    0.185
+Register D, same unit            314     389     36     330     23     0.028
+Register D, between units        1       2       1      0       1      0.000
+Reset synchronizer               1       3       2      1       0      0.000
+Output port                      0       0       0      0       0      0.000
+================================ ======= ======= ====== ======= ====== ====== =======
+
+The scan chains take half of the hold cells, nearly all of them in the
+shift passes of global route and ECO, and they draw almost nothing on the
+workload because they see no data in functional mode. The SRAM inputs
+take a third, mostly at the tree stage, and they draw most of the hold
+cells' power, because they sit on the SRAMs' switching write data and
+address. Register-to-register padding inside a unit is small (389 cells).
+Note that a chain whose start is logic takes the unit of that logic,
+which the census assigns by its loads, so the between-units count is a
+lower bound.
+
+Ranking
+-------
+
+================================== ======== ========= =========
+Class                              Cells    mW        Share of
+                                                      cells' mW
+================================== ======== ========= =========
+Register clock pins                22,460   20.389    54.5%
+Clock tree buffers                  1,170    8.354    22.3%
+Logic from synthesis               40,422    2.990     8.0%
+Registers without clock pins       22,460    2.270     6.1%
+Placement and setup buffering       4,761    2.219     5.9%
+Hold cells                          9,778    0.810     2.2%
+Port buffers                          933    0.246     0.7%
+Slew and capacitance repair           118    0.091     0.2%
+Clock root pads and padding            22    0.050     0.1%
+Clock gates                            48    0.025     0.1%
+Scan enable tree                    1,433    0.000     0.0%
+================================== ======== ========= =========
+
+By cells the order is logic (40,422), registers (22,460), hold cells
+(9,778), buffering (4,761), scan enable tree (1,433), tree (1,170) and
+port buffers (933). By power, the clock that reaches the registers (pins
+and tree, 28.7 mW) is three quarters of the cells' power, and hold cells
+are 2.2%. Halving the hold cells would save about 0.4 mW. The ECO stage's
+2,193 cells are mostly scan padding and, by their classes' shares, draw
+about 0.1 mW.
+
+Registers that hold their value
+-------------------------------
+
+The activity annotation gives every register's D, Q and clock densities.
+A register counts as quiet when its Q toggles on fewer than 5% of clock
+cycles, and as gated when an ICG drives its clock net. A gate is costed
+per 32 bits of a register word (the register name without its index) at
+the mean power of the 48 ICGs in place (0.5 uW) plus one enable cell at
+the mean logic cell (0.1 uW). A register behind a shut gate saves its
+clock pin and its share of the leaf wire (0.2 uW, the leaf buffers'
+switching per register pin). The gate is taken as open on twice the
+busiest bit's toggle rate, since a bit that is loaded changes on half its
+loads.
+
+====================== ========= ======= ====== ======= ====== ======= =======
+Unit (lanes summed)    Registers Gated   Quiet  Quiet   Gates  Net     Verdict
+                                                mW             saving
+                                                               mW
+====================== ========= ======= ====== ======= ====== ======= =======
+u_delay_line           9,108     0       6,030  7.735   289    8.082   gate
+u_regs                 3,127     0       3,120  3.034   138    3.661   gate
+u_monitor              1,696     0         794  0.981   153    1.022   gate
+u_eb                   7,420     6,624     212  0.266    40    0.266   gate
+u_aligner                155     0         146  0.185    38    0.190   gate
+u_out0, u_out1           282     0         252  0.326    14    0.338   gate
+u_lane_rx                548     0         164  0.153    16    0.170   gate
+u_selector                94     0          89  0.114    11    0.125   gate
+synchronizers, top        30     0          20  0.023    17    0.017   leave
+====================== ========= ======= ====== ======= ====== ======= =======
+
+The register block is the clear case: 3,120 of its 3,127 registers are
+configuration, counters and snapshots that hold on the workload, so a gate
+per word pays back about 3.7 mW. For the delay line and the monitors the
+estimate is an upper bound. Their data registers toggle rarely because
+the workload's data is sparse, not necessarily because they are loaded
+rarely, and the Q densities say nothing of the load enable. Before an RTL
+change there, the load enable's own activity must be read. The
+synchronizers and the top registers are left ungated, and only the elastic
+buffers already have gates.
+
+Power target
+------------
+
+The cells draw 37.444 mW. Halving the hold cells and the ECO stage's
+over-repair saves under 0.5 mW, so the target rests on clock gating.
+Gating the register block alone is worth about 3.7 mW by the table above,
+and this record proposes 34.0 mW for the cells. That is 37.4 mW less the
+register block's gating and half the hold cells (33.4 mW), with 0.6 mW
+left for the error of these estimates and for what new gates add to the
+tree.
+
+Not checked
+-----------
+
+* The clock pin share of the registers is an estimate from quiet
+  registers. No second power run with the data activity removed was made.
+* The gating savings use Q toggles in place of the load enables'
+  activity, and the gate and enable costs are means, not placed trials.
+* A hold chain that starts at logic is placed in that logic's unit, so the
+  same-unit and between-units split is approximate.
+* The census was run on the release 1.0 build only. Its failure on an
+  unclassified cell was not shown with a bad input.
