@@ -110,6 +110,11 @@ foreach stage $stages {
 }
 set block [ord::get_db_block]
 
+# A test case may change the final layout here.
+if {[info exists ::env(CENSUS_EDIT)] && $::env(CENSUS_EDIT) != ""} {
+  source $::env(CENSUS_EDIT)
+}
+
 # Connectivity of the final layout
 set insts {}
 foreach inst [$block getInsts] {
@@ -271,7 +276,6 @@ foreach name $insts {
 # near. Cells that drive no named cell take the unit of their drivers.
 # Tree and scan enable cells belong to no unit. Port buffers carry a unit
 # here only to pass it on and are left out of the unit tables.
-set assignable {}
 set frontier {}
 foreach name $insts {
   if {$kind_of($name) in {taps fill clock_tree root_pads scan_enable unclassified}} {
@@ -331,9 +335,6 @@ while {$changed} {
   }
 }
 set unreached [lsort [array names open]]
-foreach name [lrange $unreached 0 9] {
-  puts "unreached $name $master($name) [expr {[info exists inputs($name)] ? $inputs($name) : {}}] [expr {[info exists outputs($name)] ? $outputs($name) : {}}]"
-}
 result units [expr {[llength $unreached] == 0 && [llength $unclassified] == 0}] \
   [expr {[llength $unreached] || [llength $unclassified] ? \
            "[llength $unreached] cells reach no unit, [llength $unclassified] cells of no kind or unit, first [lindex [concat $unclassified $unreached] 0]" : \
@@ -716,33 +717,50 @@ result hold_classes [expr {$classed == $hold_total}] "$classed of $hold_total ho
 out ""
 
 # Register clock pins
-# A register whose D and Q never toggled on the workload draws internal
-# power for its clock pin alone. The median of those, by cell, is taken as
-# the clock pin's share of every register of that cell.
-foreach name $insts {
-  if {$kind_of($name) != "registers" || ![info exists activity($name,D)]} {
-    continue
-  }
-  set q [expr {[info exists activity($name,QN)] ? $activity($name,QN) : $activity($name,Q)}]
-  set q_density($name) $q
-  if {$q == 0 && $activity($name,D) == 0} {
-    lappend quiet($master($name)) [lindex $power($name) 0]
-  }
-}
-set unsplit {}
+# A register's internal power is its clock pin's, paid on every clock edge,
+# plus an energy for each toggle of Q. Over the registers of one cell on
+# the full clock, a straight line of internal power against Q toggles per
+# cycle gives that energy as its slope, and each register's clock pin
+# share is its internal power less its toggles' part. The clock pin's
+# energy depends on the state the register holds, by up to twice in the
+# Liberty, so the line is fitted rather than one quiet register taken.
+set cycles [expr {$clock_density / 2.0}]
 foreach name $insts {
   if {$kind_of($name) != "registers"} {
     continue
   }
-  set cell $master($name)
-  if {![info exists clock_pin($cell)]} {
-    if {[info exists quiet($cell)] && [llength $quiet($cell)] >= 5} {
-      set sorted [lsort -real $quiet($cell)]
-      set clock_pin($cell) [lindex $sorted [expr {[llength $sorted] / 2}]]
-    } else {
-      set clock_pin($cell) ""
-      lappend unsplit $cell
-    }
+  set q [expr {[info exists activity($name,QN)] ? $activity($name,QN) : $activity($name,Q)}]
+  set q_density($name) $q
+  if {$activity($name,CLK) >= 0.99 * $clock_density} {
+    lappend fit($master($name)) [list [expr {$q / $cycles}] [lindex $power($name) 0]]
+  }
+}
+set unsplit {}
+set shares {}
+foreach cell [lsort [array names fit]] {
+  set count [llength $fit($cell)]
+  if {$count < 50} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $fit($cell) {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set mean_x [expr {$sum_x / $count}]
+  set mean_y [expr {$sum_y / $count}]
+  set sxx 0.0
+  set sxy 0.0
+  foreach point $fit($cell) {
+    set dx [expr {[lindex $point 0] - $mean_x}]
+    set sxx [expr {$sxx + $dx * $dx}]
+    set sxy [expr {$sxy + $dx * ([lindex $point 1] - $mean_y)}]
+  }
+  if {$sxx > 0} {
+    set toggle_power($cell) [expr {$sxy / $sxx}]
+    lappend shares [format "%s %.2f uW per toggle a cycle, %.2f uW at none (%d registers)" \
+                      $cell [expr {1e3 * $toggle_power($cell)}] [expr {1e3 * ($mean_y - $toggle_power($cell) * $mean_x)}] $count]
   }
 }
 set register_clock 0.0
@@ -753,12 +771,12 @@ foreach name $insts {
     continue
   }
   lassign $power($name) internal switching leakage total
-  set share $clock_pin($master($name))
-  if {$share == ""} {
+  if {![info exists toggle_power($master($name))]} {
+    lappend unsplit $master($name)
     set register_unsplit [expr {$register_unsplit + $total}]
     continue
   }
-  set share [expr {min($share, $internal)}]
+  set share [expr {max(0.0, $internal - $toggle_power($master($name)) * $q_density($name) / $cycles)}]
   set pin_power($name) $share
   set register_clock [expr {$register_clock + $share}]
   set register_rest [expr {$register_rest + $total - $share}]
@@ -778,8 +796,9 @@ set sram_power [kind_power srams]
 set cell_power [expr {$total_power - $sram_power}]
 out "Power by group, mW"
 out [format "%-52s %9.3f" "clock network (tree, root pads and padding, clock gates)" [kind_power {clock_tree root_pads clock_gates}]]
-out [format "%-52s %9.3f" "register clock pins (internal power of quiet registers)" $register_clock]
+out [format "%-52s %9.3f" "register clock pins (internal less Q toggles)" $register_clock]
 out [format "%-52s %9.3f" "registers without their clock pins" $register_rest]
+out "  fit by cell: [join $shares {, }]"
 if {[llength $unsplit]} {
   out [format "%-52s %9.3f" "registers not split ([join [lsort -unique $unsplit] {, }])" $register_unsplit]
 }
@@ -860,7 +879,6 @@ proc gated {name} {
   }
   return 0
 }
-set cycles [expr {$clock_density / 2.0}]
 foreach name $insts {
   if {$kind_of($name) != "registers" || ![info exists q_density($name)]} {
     continue

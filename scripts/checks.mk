@@ -178,7 +178,7 @@ census:
 	  test $$status -eq 0 && grep -q "^CELL CENSUS PASS" $(CENSUS_REPORT)
 
 # The power table cut short must fail the census, and so must a sign-off
-# folder without its reports
+# folder without its reports and a cell of no known kind
 census-negative:
 	@mkdir -p $(dir $(CENSUS_NEGATIVE_REPORT))
 	@rm -f $(CENSUS_NEGATIVE_REPORT)
@@ -195,3 +195,8 @@ census-negative:
 	  CENSUS_REPORT=$(CENSUS_NEGATIVE_REPORT) $(PNR) scripts/cell_census.tcl > $(CENSUS_NEGATIVE_REPORT:.rpt=.log) 2>&1
 	grep -q "^FAIL  inputs .*missing .*instances.tsv" $(CENSUS_NEGATIVE_REPORT)
 	@echo "census-negative: the sign-off folder without reports was refused"
+	@rm -f $(CENSUS_NEGATIVE_REPORT)
+	! CENSUS_FLOW=$(FLOW_DIR) CENSUS_SIGNOFF=$(CENSUS_SIGNOFF) CENSUS_EDIT=tests/cases/census_stray_cell.tcl \
+	  CENSUS_REPORT=$(CENSUS_NEGATIVE_REPORT) $(PNR) scripts/cell_census.tcl > $(CENSUS_NEGATIVE_REPORT:.rpt=.log) 2>&1
+	grep -q "^FAIL  kinds .*1 cells of no kind, first stray_cell" $(CENSUS_NEGATIVE_REPORT)
+	@echo "census-negative: the cell of no known kind was refused"
