@@ -8,8 +8,8 @@ baseline for the area and power recovery of release 1.1, and the "After"
 columns are left for the layout of that release.
 
 The figures come from ``make census`` on the release 1.0 build (commit
-63bbd31, eighth sign-off run): the stage databases 5_place to 8_finish of
-its flow folder, and its sign-off folder's power table, activity
+63bbd31, eighth sign-off run). It reads the stage databases 5_place to
+8_finish of its flow folder, and its sign-off folder's power table, activity
 annotation and report. The census reads the power table as sign-off
 wrote it, so power is at TT on sign-off's simulation of the workload,
 with the SRAMs at their own Liberty power. The command was::
@@ -18,12 +18,13 @@ with the SRAMs at their own Liberty power. The command was::
     CENSUS_SIGNOFF=/var/cache/tuff-fps/runB_build/signoff \
     CENSUS_REPORT=build/census/cell_census.rpt
 
-The report ends in ``CELL CENSUS PASS``: every cell has a kind, every
+The report ends in ``CELL CENSUS PASS``. Every cell has a kind, every
 logic, register, repair and hold cell has a unit, every cell of the layout
 has a row in the power table, and the count (81,145 placed cells) and the
 cells' power (37.444 mW) agree with sign-off's report. ``make
 census-negative`` shows the census failing on a power table cut off at
-line 300,000 and on a sign-off folder without its reports.
+line 300,000, on a sign-off folder without its reports and on a layout
+with one unconnected buffer of no known kind.
 
 Cells and power by kind
 -----------------------
@@ -31,59 +32,64 @@ Cells and power by kind
 The hierarchy is flattened, but registers, SRAMs and the elastic buffers'
 clock gates keep their unit path in their names (``g_lane[2].u_eb...``,
 ``u_regs...``). The 40,422 logic cells from synthesis have bare numbered
-names, so each takes the unit of the named cells it drives, nearest first;
-1,467 cells that drive no named cell take the unit of their drivers.
-Tree, root pad and port cells are placed by their names (``clkbuf_*``,
+names, so each takes the unit of the named cells it drives, nearest
+first. The 1,467 cells that drive no named cell take the unit of their drivers.
+Tree, root pad and port cells are told apart by their names (``clkbuf_*``,
 ``*_pad*``, ``input*``/``output*``), the scan enable tree by following
 ``scan_en`` through buffers and inverters.
 
-=========================================== ======== ======== ======== ========
-Kind                                        Cells    mW       Cells    mW
-                                            1.0      1.0      After    After
-=========================================== ======== ======== ======== ========
-Registers                                   22,460   22.659
-of which clock pins (estimate below)                 20.389
-Logic from synthesis                        40,422    2.990
-Hold cells                                   9,778    0.810
-Placement and setup buffering                4,761    2.219
-Scan enable tree                             1,433    0.000
-Clock tree buffers                           1,170    8.354
-Port buffers                                   933    0.246
-Slew and capacitance repair                    118    0.091
-Clock gates of the elastic buffers              48    0.025
-Clock root pads and padding strings             22    0.050
-Placed cells, cells' power                  81,145   37.444
-SRAMs, Liberty power alone                      12   36.271
-Taps and end caps (not counted)              9,233
-Fill and decap (not counted)               598,694
-=========================================== ======== ======== ======== ========
+==================================== ========= ======= =========== ========
+Kind                                 Cells 1.0 mW 1.0  Cells after mW after
+==================================== ========= ======= =========== ========
+Registers                            22,460    22.659
+of which clock pins (estimate below)           19.892
+Logic from synthesis                 40,422    2.990
+Hold cells                           9,778     0.810
+Placement and setup buffering        4,761     2.219
+Scan enable tree                     1,433     0.000
+Clock tree buffers                   1,170     8.354
+Port buffers                         933       0.246
+Slew and capacitance repair          118       0.091
+Clock gates of the elastic buffers   48        0.025
+Clock root pads and padding strings  22        0.050
+Placed cells, cells' power           81,145    37.444
+SRAMs, Liberty power alone           12        36.271
+Taps and end caps (not counted)      9,233
+Fill and decap (not counted)         598,694
+==================================== ========= ======= =========== ========
 
-All 5,675 cells named ``rebuffer`` come from placement, not from the tree
-stage's setup repair (5,759 of them are already in 5_place). 1,428 of them
-are the inverters and buffers of the scan enable tree, which placement
-builds while ``scan_en`` is freed; they draw nothing on the workload,
-where ``scan_en`` is held at 0. The remaining 4,247 and 514 ``remap``
+All 5,675 cells named ``rebuffer`` in the final layout are already in
+5_place under the same names, so they come from placement and not from
+the tree stage's setup repair. 1,428 of them are the inverters and
+buffers of the scan enable tree, which placement builds while ``scan_en``
+is freed. They draw nothing on the workload, where ``scan_en`` is held
+at 0. The remaining 4,247 and 514 ``remap``
 cells form the buffering class.
 
 Sign-off's report gives 100.915 mW. The power table sums to 73.715 mW,
 and the difference is exactly 27.200 mW, the 3.0 mW per 256x128 and
 0.8 mW per 256x32 that the locked limits of release 1.0 added on top of
 the SRAMs' own Liberty power. By sign-off's own groups the census
-reproduces its figures: registers 22.659 mW, clock network (tree, root
-pads, clock gates) 8.428 mW, and the rest 6.357 mW.
+reproduces its figures, with 22.659 mW in the registers, 8.428 mW in the
+clock network (tree, root pads, clock gates) and 6.357 mW in the rest.
 
 Register clock pins
 -------------------
 
 The power table gives a register's internal, switching and leakage power
-but not its pins. A register whose D and Q never toggled on the workload
-draws internal power for its clock pin alone, so the census takes the
-median internal power of those quiet registers, by cell, as every
-register's clock pin share. That gives 20.389 mW of the registers' 22.659
-mW to their clock pins, and 2.270 mW to data, output nets and leakage
-(0.043 mW of it on six rarely used register cells with fewer than five
-quiet instances, left unsplit). A second power run with the data pins'
-activity set to zero would check this estimate and was not made.
+but not its pins. A register's internal power is its clock pin's, paid on
+every edge, plus an energy for each toggle of Q. Over the 13,927
+SDFHx1 (RVT) registers on the full core clock, a straight line of
+internal power against Q toggles per cycle gives 1.26 uW with no toggles
+and 1.21 uW more per toggle a cycle. Each register's clock pin share is
+its internal power less its toggles' part. That gives 19.892 mW of the
+registers' 22.659 mW to their clock pins, and 2.767 mW to data, output
+nets and leakage (0.043 mW of it on six register cells too few to fit,
+left unsplit). As a check by hand, the Liberty's clock pin energies of
+that cell at TT are 0.24 to 0.60 fJ an edge by the state held, so 0.5 to
+1.3 uW at 1.0625 GHz, and 1.26 uW lies at the top of that range. A
+second power run with the data pins' activity set to zero would check
+the split directly and was not made.
 
 Power by unit
 -------------
@@ -129,20 +135,20 @@ logic (at most twelve cells) to the register, SRAM and port pins they
 reach, and the chain is classed by those pins in the order of the table.
 Only 5 of the 7,114 chains reach pins of more than one class, and each is
 counted once, in its first class. Same unit or between units is decided
-by the cell at the chain's start, found through any other buffers: 6,081
-chains start at a register, 566 at a port and 467 at logic.
+by the cell at the chain's start, found through any other buffers. Of the
+chains, 6,081 start at a register, 566 at a port and 467 at logic.
 
-================================ ======= ======= ====== ======= ====== ====== =======
-Endpoint class                   Chains  Cells   6_cts  7_route 7_1_eco mW    After
-================================ ======= ======= ====== ======= ====== ====== =======
-Scan input (SI)                  5,013   5,071   79     3,174   1,818  0.078
-SRAM input                       1,229   3,315   2,691  395     229    0.520
-Register D from an input port    556     998     538    338     122    0.185
-Register D, same unit            314     389     36     330     23     0.028
-Register D, between units        1       2       1      0       1      0.000
-Reset synchronizer               1       3       2      1       0      0.000
-Output port                      0       0       0      0       0      0.000
-================================ ======= ======= ====== ======= ====== ====== =======
+============================== ====== ====== ====== ======= ======= ====== ===========
+Endpoint class                 Chains Cells  6_cts  7_route 7_1_eco mW     Cells after
+============================== ====== ====== ====== ======= ======= ====== ===========
+Scan input (SI)                5,013  5,071  79     3,174   1,818   0.078
+SRAM input                     1,229  3,315  2,691  395     229     0.520
+Register D from an input port  556    998    538    338     122     0.185
+Register D, same unit          314    389    36     330     23      0.028
+Register D, between units      1      2      1      0       1       0.000
+Reset synchronizer             1      3      2      1       0       0.000
+Output port                    0      0      0      0       0       0.000
+============================== ====== ====== ====== ======= ======= ====== ===========
 
 The scan chains take half of the hold cells, nearly all of them in the
 shift passes of global route and ECO, and they draw almost nothing on the
@@ -161,10 +167,10 @@ Ranking
 Class                              Cells    mW        Share of
                                                       cells' mW
 ================================== ======== ========= =========
-Register clock pins                22,460   20.389    54.5%
+Register clock pins                22,460   19.892    53.1%
 Clock tree buffers                  1,170    8.354    22.3%
 Logic from synthesis               40,422    2.990     8.0%
-Registers without clock pins       22,460    2.270     6.1%
+Registers without clock pins       22,460    2.767     7.4%
 Placement and setup buffering       4,761    2.219     5.9%
 Hold cells                          9,778    0.810     2.2%
 Port buffers                          933    0.246     0.7%
@@ -177,7 +183,7 @@ Scan enable tree                    1,433    0.000     0.0%
 By cells the order is logic (40,422), registers (22,460), hold cells
 (9,778), buffering (4,761), scan enable tree (1,433), tree (1,170) and
 port buffers (933). By power, the clock that reaches the registers (pins
-and tree, 28.7 mW) is three quarters of the cells' power, and hold cells
+and tree, 28.2 mW) is three quarters of the cells' power, and hold cells
 are 2.2%. Halving the hold cells would save about 0.4 mW. The ECO stage's
 2,193 cells are mostly scan padding and, by their classes' shares, draw
 about 0.1 mW.
@@ -201,23 +207,24 @@ Unit (lanes summed)    Registers Gated   Quiet  Quiet   Gates  Net     Verdict
                                                 mW             saving
                                                                mW
 ====================== ========= ======= ====== ======= ====== ======= =======
-u_delay_line           9,108     0       6,030  7.735   289    8.082   gate
-u_regs                 3,127     0       3,120  3.034   138    3.661   gate
-u_monitor              1,696     0         794  0.981   153    1.022   gate
-u_eb                   7,420     6,624     212  0.266    40    0.266   gate
+u_delay_line           9,108     0       6,030  7.735   289    8.036   gate
+u_regs                 3,127     0       3,120  3.034   138    3.662   gate
+u_monitor              1,696     0         794  0.981   153    1.021   gate
+u_eb                   7,420     6,624     212  0.266    40    0.265   gate
 u_aligner                155     0         146  0.185    38    0.190   gate
-u_out0, u_out1           282     0         252  0.326    14    0.338   gate
+u_out0, u_out1           282     0         252  0.326    14    0.336   gate
 u_lane_rx                548     0         164  0.153    16    0.170   gate
 u_selector                94     0          89  0.114    11    0.125   gate
 synchronizers, top        30     0          20  0.023    17    0.017   leave
 ====================== ========= ======= ====== ======= ====== ======= =======
 
-The register block is the clear case: 3,120 of its 3,127 registers are
+The register block is the clear case. 3,120 of its 3,127 registers are
 configuration, counters and snapshots that hold on the workload, so a gate
 per word pays back about 3.7 mW. For the delay line and the monitors the
 estimate is an upper bound. Their data registers toggle rarely because
 the workload's data is sparse, not necessarily because they are loaded
-rarely, and the Q densities say nothing of the load enable. Before an RTL
+rarely, and the Q densities say nothing of the load enable. The delay
+line's read buffer, for one, shifts on every word read. Before an RTL
 change there, the load enable's own activity must be read. The
 synchronizers and the top registers are left ungated, and only the elastic
 buffers already have gates.
@@ -236,11 +243,13 @@ tree.
 Not checked
 -----------
 
-* The clock pin share of the registers is an estimate from quiet
-  registers. No second power run with the data activity removed was made.
+* The clock pin share of the registers is a fit over one register cell,
+  checked against the Liberty's range by hand only. No second power run
+  with the data activity removed was made.
 * The gating savings use Q toggles in place of the load enables'
   activity, and the gate and enable costs are means, not placed trials.
 * A hold chain that starts at logic is placed in that logic's unit, so the
   same-unit and between-units split is approximate.
-* The census was run on the release 1.0 build only. Its failure on an
-  unclassified cell was not shown with a bad input.
+* The census was run on the release 1.0 build only. ``make
+  census-negative`` shows it failing on a truncated power table, on a
+  sign-off folder without reports and on a cell of no known kind.
