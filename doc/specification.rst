@@ -611,6 +611,36 @@ difference. ``EB_DEPTH`` is 12 although the count alone would call for 6,
 because the capacity alarm needs the entries (see the elastic buffer
 above). The run records in runs/ give the counts of each run.
 
+Power
+-----
+
+On the workload (sign-off's simulation of the sustained-load bench run, at
+TT), the 81,145 placed cells of release 1.0 draw 37.4 mW and the twelve
+SRAMs 36.3 mW by their own Liberty (run record *Where the cells and the
+power go*). The clock that reaches the registers is three quarters of the
+cells' power: 19.9 mW in the registers' clock pins and 8.4 mW in the
+clock tree. Logic from synthesis draws 3.0 mW, the registers' data and
+output nets 2.8 mW, placement and setup buffering 2.2 mW and the port
+buffers 0.25 mW.
+
+The 9,778 hold cells are one placed cell in eight but draw only 0.8 mW
+(2.2%). Half of them pad scan inputs, which see no data in functional
+mode (0.08 mW), and a third pad SRAM inputs, which carry switching write
+data and addresses and take most of the hold cells' power (0.52 mW). So
+halving the hold cells recovers area, routing and leakage rather than
+power, about 0.4 mW.
+
+Power is saved where the clock reaches registers that hold their value.
+Outside the elastic buffers no register is behind a clock gate, and on
+the workload 3,120 of the register block's 3,127 registers never change.
+Gating them is worth about 3.7 mW, and the delay line's read buffer and
+carry registers, which load on a small share of cycles, are the next
+candidates. The cells' power target of this release is therefore
+34.0 mW on the workload at TT: 37.4 mW less the register block's gates and
+the hold cells' share, with 0.6 mW kept for the estimates' error and for
+what the new gates add to the tree. The SRAMs are outside the target,
+since their view is typical only and their power an estimate.
+
 RTL freeze
 ----------
 
