@@ -214,6 +214,11 @@ the run records give the figures.
      - The floorplan derived the outline from each netlist's cell area, so a later netlist could move the outline, the pins and the SRAMs
      - The frozen box and notch are numbers in the floorplan. It reports the utilization of the L (49.8% at the frozen netlist) and stops above a ceiling of 52%, the utilization the outline was sized for
      - ``make floorplan-negative`` (a netlist grown to 53.1% must stop); specification, Floorplan
+   * - H-4
+     - low
+     - The landing check listed the team's synthesis, place and route, simulation and equivalence tools by name among the commands that must be on the path. Everything else that names them stands in tools/, so a change of tools would have meant editing the landing check too
+     - The presence check of those four tools is ``make tools-check`` in the tools' make include, and the landing check calls it before anything else. The landing check itself now names only the open tools and sign-off
+     - landing check (``make tools-check`` first); with the path cut to the system folders, ``make tools-check`` reports all four tools missing and exits non-zero
    * - H-5
      - medium
      - The constraints set no clock slew limit, and only the slew at typical was recorded. Measured at every clock tree pin, the signed-off layout reached 65.9 ps at SS on one leaf that carried both 256x128 SRAMs of lane 0
