@@ -115,24 +115,39 @@ output and is pessimistic. No check is more than 0.09 ps optimistic. Every
 model holds a check for every port check of the flat block, and no check
 that the flat block lacks.
 
-Both views are timed here by the place-and-route tool, which also wrote
-the models. ``make handoff-check-open-timer`` repeats the comparison at
-SS with OpenSTA on both sides. It takes about six minutes and stays
-outside ``make handoff``. There the models are up to 20.3 ps more
-pessimistic than the flat block on the AHB-Lite ports (hclk), and within
-0.52 ps on every other clock. No check is more than 0.15 ps optimistic.
-The two timers differ on the flat block itself. On the path to
-``hrdata[7]``, most of the 19.6 ps lies in two cells with state-dependent
-arcs: an OA332x1 takes 86.5 ps in the place-and-route tool and 77.0 ps in
-OpenSTA, and an AO32x1 80.5 ps and 71.3 ps. A top that reads the models in
-OpenSTA therefore sees those ports up to 20 ps pessimistic.
+Both views are timed here by the place-and-route tool, which also writes
+the models. ``make handoff-check-open-timer`` repeats the comparison at SS
+with OpenSTA, sign-off's timer, on both sides. It takes about seven
+minutes and stays outside ``make handoff``. On the release 1.0 views the
+models read up to 17.1 ps more pessimistic than OpenSTA's flat block on
+the AHB-Lite ports (hclk), and within 0.96 ps on every other clock, with
+no check more than 0.16 ps optimistic. That target therefore fails.
 
-The abstract check fails on the present layout, and this finding is still
-open. 272 pin shapes stop 0.1 um short of the notch's edges: the 270 demux
-pins on the two notch edges, and ``core_clk`` and ``core_rst_n`` at the
-inside corner. Every other pin lies on the box's edge, and the size and
-the pin list pass. Until those pins reach the edge, ``make handoff``
-builds every view and then fails.
+The two timers part on cells with two inputs on one net, which synthesis
+uses for smaller functions (an AO32x1 with A1 and B1 tied gives
+A1 & (A2 & A3 | B2)). The final netlist has 11,517 of them. Their Liberty
+arcs are state-dependent, but no input of these cells is constant on the
+AHB-Lite paths, so both timers take the same arc, the slowest state for
+late arrivals (equal to the arc without a condition) and the fastest for
+early ones. No state is the true one, because each condition holds still
+an input that sits on the switching net. The difference is an estimate
+that the place-and-route tool adds for inputs that switch together (6.9
+and 7.3 ps on the OA332x1 and AO32x1 of the path to ``hrdata[7]``), and
+with it turned off in a trial the two timers agreed within 1.42 ps. The
+kit's extracted netlists of these cells, simulated at their slew and load,
+put the truth between the two timers. In the three cells simulated,
+inputs rising together are 8 to 11 ps faster at SS, and 5 to 6 ps at FF,
+than any state in the Liberty, so timing each input alone, as OpenSTA
+does, is optimistic for hold. The models therefore keep the
+place-and-route tool's estimate, and a top that times them in OpenSTA
+should expect the AHB-Lite ports up to 17 ps pessimistic (run record
+Hand-off checks, Tied inputs).
+
+The abstract check passes on the release layout, with every pin shape on
+the edge of the L. On earlier layouts 272 pin shapes stopped 0.1 um short
+of the notch's edges (the 270 demux pins, ``core_clk`` and
+``core_rst_n``). The fix is case H-1 of the design review, Findings
+before release.
 
 The port budgets of the block's own constraints count from a register
 near the mean clock arrival of the tree, which the session that reads

@@ -121,8 +121,9 @@ OpenSTA), the OA332x1 ``_087300_`` takes 86.53 ps against 76.98 ps and
 the AO32x1 ``_093676_`` 80.45 ps against 71.32 ps. These cells have
 state-dependent timing arcs. The models carry the place-and-route tool's
 figures, so a top that reads them in OpenSTA sees the AHB-Lite ports up
-to 20 ps pessimistic against sign-off's timer. Which of the two timers
-picks the right arc was not looked into.
+to 20 ps pessimistic against sign-off's timer. Both timers take the same
+arc of these cells, and the difference is an estimate of the
+place-and-route tool for inputs on one net (section Tied inputs).
 
 Constraints
 -----------
@@ -245,3 +246,133 @@ mode's SDC gave the block's own clocks and budgets, with every budget
 counted from a register. The worst port hold read 17.87 ps in functional
 mode and 21.46 ps in shift mode with the hand-off SDC, against 17.97 and
 22.48 ps with the block's own constraints.
+
+Tied inputs
+-----------
+
+The open-timer comparison was run again on the release 1.0 views (the
+eighth sign-off run's build), and each timer's arc on the worst path was
+read in a session of its own on the flat block, as
+scripts/handoff_timing.tcl sets it up at SS (report_checks with
+``-format full_clock_expanded``, report_edges and report_dcalc from each
+input to Y). The comparison failed as before, with smaller figures on this
+layout::
+
+  clock        setup     hold     late    early
+  core_clk      0.11     0.11     0.96     0.64
+  hclk          9.19    16.05    17.07    16.08
+  FAIL  late SS                  321 checks, largest difference 17.07 ps (hrdata[7] hclk), most optimistic +0.05 ps, bound 2.0
+  FAIL  clock-to-output SS       latest output 1021.45 ps in the model, 1004.38 ps flat
+
+The path to ``hrdata[7]`` runs through an OA332x1 whose A2 and A3 are on
+one net (``net1534``) and an AO32x1 whose A1 and B1 are on one net. Of the
+81,157 cells of the final netlist, 11,517 have two or more inputs on one
+net: 5,699 AO32x1, 3,401 OA332x1, 1,724 OA331x1 and 693 of other kinds.
+The Liberty gives each arc of these cells once for each state of the other
+inputs (``when`` and ``sdf_cond``), 18 states for A2 to Y of the OA332x1
+and 6 for B1 to Y of the AO32x1, and once more without a condition. The
+arc without a condition equals the slowest state. No input of the two
+cells is constant (neither timer lists a disabled edge on them), so both
+timers keep every state and take the slowest for the latest arrival. The
+table values agree to 0.01 ps. The place-and-route tool's report_dcalc
+then adds a line for inputs that switch together, and that is the whole
+difference:
+
+============================ ============= ========== ========= =========
+Falling arc at SS            Liberty,      Added by   Path      Path
+                             slowest state the place- delay,    delay,
+                             (both         and-route  place and OpenSTA
+                             timers)       tool       route
+============================ ============= ========== ========= =========
+OA332x1 ``_092681_`` A2, Y   82.23 ps      6.91 ps    93.60 ps  86.35 ps
+AO32x1 ``_099930_`` B1, Y    56.52 ps      7.25 ps    66.96 ps  58.98 ps
+============================ ============= ========== ========= =========
+
+The path delays include the constraints' 5% late derate.
+
+Neither timer picks a wrong arc. No state of the Liberty is the true one
+on these cells, because every condition of the A2 arc holds A3 still and
+every condition of the B1 arc holds A1 still, while those inputs sit on
+the switching net. Sign-off's rule, the slowest state where none is
+fixed, is what both timers apply.
+
+As a trial, the place-and-route tool was set to time each input alone, in
+the model writer and in the check's sessions (a setting of its own,
+sourced from a file under tools/ for the trial and not kept). Its flat block then read 1,004.37 ps for ``hrdata[7]``,
+against 1,004.38 ps in OpenSTA, and both comparisons passed on the same
+views:
+
+=================================== ================= =================
+Release 1.0 views                   Models as         Trial, each
+                                    written           input alone
+=================================== ================= =================
+``make handoff-check``, largest     1.38, 0.79 and    1.38, 0.79 and
+difference at SS, TT and FF         0.78 ps (pass)    0.78 ps (pass)
+``make handoff-check-open-timer``   17.07 ps (fail)   1.42 ps (pass)
+Latest output at SS, model          1,021.45 ps       1,005.64 ps
+Latest output at SS, OpenSTA flat   1,004.38 ps       1,004.38 ps
+=================================== ================= =================
+
+Which timer is nearer the cells was checked in ngspice, on the kit's
+extracted netlists of the three cells (BSIM-CMG, SS at 0.63 V and 100 C,
+FF at 0.77 V and 0 C), with a ramp of the input slew and a capacitor as
+load, and delays at 50%. At 40 ps and the first loads of the tables the
+simulation gave the AO32x1's slowest B1 state within 0.8 ps of the
+Liberty and the OA332x1's A2 within 3.7 ps. The decks were run by hand in
+the build folder and are not kept.
+
+================================ ============ ============ ============ ============
+Cell and point of the path       Falling,     Falling,     Rising,      Rising,
+                                 slowest      tied (ps)    fastest      tied (ps)
+                                 state alone               state alone
+                                 (ps)                      (ps)
+================================ ============ ============ ============ ============
+OA332x1 A2=A3, SS, 46 ps 2.47 fF 85.67        87.38 to     56.88        48.22 to
+                                              91.02                     63.51
+AO32x1 A1=B1, SS, 61 ps 0.47 fF  56.52        45.39 to     45.22        33.86 to
+                                              56.19                     49.47
+OA331x2 B2=B3, SS, 44 ps 6.55 fF not run      91.77 to     67.97        60.04 to
+                                              92.15                     69.43
+OA332x1 A2=A3, FF, 30 ps 1.44 fF not run      not run      24.04        19.12
+AO32x1 A1=B1, FF, 30 ps 0.72 fF  not run      not run      21.32        15.56
+================================ ============ ============ ============ ============
+
+The slowest and fastest states are the Liberty's for that arc, and the
+tied figures span the states of the other inputs that were run (one to
+four for each cell).
+
+The truth lies between the two timers. The OA332x1's tied fall is 5.4 ps
+slower than its slowest state, close to the 6.9 ps that the
+place-and-route tool adds, while the AO32x1's tied fall is no slower than
+its slowest state, so the tool's 7.3 ps there is pessimistic. Inputs that
+rise together are 8 to 11 ps faster than the fastest state at SS and 5 to
+6 ps at FF. OpenSTA, which times each input alone, is therefore
+optimistic for hold on such cells. The place-and-route tool's estimate
+goes the right way there but overshoots, taking 15.4 ps off the OA331x2
+``_091776_`` on the earliest path to ``hrdata[10]`` where the simulation
+gives 7.9 ps.
+
+The models are left as they were written, with the place-and-route
+tool's estimate, because a model must not be faster than the block on
+the hold side. ``make handoff-check-open-timer`` stays a listed failure,
+with the 17 ps on the AHB-Lite ports explained here, and the integration
+notes tell the top to expect it. After the trial was taken back,
+``make handoff-check`` rebuilt the models from the same views, and its
+report equalled the release one line for line::
+
+  largest difference at SS: 1.38 ps over 1866 port checks
+  largest difference at TT: 0.79 ps over 1866 port checks
+  largest difference at FF: 0.78 ps over 1866 port checks
+  HANDOFF CHECK PASS
+
+``make handoff-check-open-timer`` in the same build then failed again
+with the figures at the top of this section (17.07 ps at ``hrdata[7]``),
+its flat session taking about seven minutes.
+
+Sign-off times the same 11,517 cells each input alone, so its hold
+figures share that optimism. On the release layout the flow's ECO stage,
+whose timer keeps the estimate, read 11.9 ps of hold in both modes after
+repair (flow report of the ECO stage) against sign-off's 12.0 ps, so the
+release's hold does not rest on timing each input alone. Not checked: the
+tied states of every cell kind, corner and load, and whether the flow's
+own hold repair pads paths for the estimate's overshoot.
