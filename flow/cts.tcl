@@ -1,6 +1,7 @@
 # Clock trees, scan enable tree, setup repair at SS and hold repair at FF
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 read_db $build/5_place.odb
 read_sdc $::env(FLOW_SDC)
 set_flow_rc
@@ -266,14 +267,19 @@ repair_timing -setup -setup_margin 0
 set setup_cells [count_cells]
 
 # Hold at FF
-# scan_en is left free here, so that the shift paths along the chains are
-# repaired too. The margin covers the gap between these estimates and the
-# extraction after routing at nearly every endpoint, and the ECO stage
-# repairs the rest.
-unset_case_analysis [get_ports scan_en]
+# scan_en stays at 0, as sign-off holds it in this mode, and the scan
+# inputs are repaired all the same, since their hold check has an arc
+# without a condition. The margin covers the gap between these estimates
+# and the extraction after routing at nearly every endpoint, and the ECO
+# stage repairs the rest. Unlike the later stages, this repair may also pad
+# the ends near the short ones. Many ends are far short here (the SRAM
+# inputs by up to 42 ps), and that way it takes 3,054 cells in this mode
+# where the short ends alone took 5,649.
+puts $report ""
+report_hold $report "func, scan_en 0, before repair"
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
 set hold_cells [count_cells]
+report_hold $report "func, scan_en 0, repaired"
 
 detailed_placement
 
@@ -297,10 +303,13 @@ puts $report [format "%-44s %8.1f ps" "TNS hold, func" [sta::total_negative_slac
 # The first set_mode drops the functional constraints.
 set_mode shift
 read_sdc $::env(FLOW_SHIFT_SDC)
+shift_scan_enable
 estimate_parasitics -placement
-puts $report [format "%-44s %8.1f ps" "WNS hold, shift, before its repair" [sta::worst_slack -min]]
+puts $report ""
+report_hold $report "shift, scan_en 1, before repair"
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 set shift_cells [count_cells]
+report_hold $report "shift, scan_en 1, repaired"
 
 detailed_placement
 optimize_mirroring

@@ -1,6 +1,7 @@
 # Timing ECO on the routed layout: hold and setup repair on extracted wires
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 read_db $build/7_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -20,17 +21,15 @@ puts $report "Timing ECO of tuff_fps, written by flow/eco.tcl"
 set hold_margin 5
 set setup_margin 0
 
-proc report_slack {title} {
+proc report_setup {title} {
   global report
-  puts $report [format "%-40s %9.1f ps" "WNS setup, $title" [sta::worst_slack -max]]
-  puts $report [format "%-40s %9.1f ps" "WNS hold, $title" [sta::worst_slack -min]]
-  puts $report [format "%-40s %9.1f ps" "TNS hold, $title" [sta::total_negative_slack -min]]
+  puts $report [format "%-48s %9.1f ps" "WNS setup, $title" [sta::worst_slack -max]]
   flush $report
 }
 
 # Extracted wires
 read_routed_spef $build/7_route.spef
-report_slack "func, routed"
+report_setup "func, routed"
 
 # Cells as they stand
 # Every placed cell is locked through the repair's legalization, so that
@@ -54,25 +53,27 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Functional mode
-# scan_en is left free, as in the earlier stages, so that the shift paths
-# along the chains are repaired too.
+# scan_en stays at 0, as in the earlier stages.
 if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+report_hold $report "func, scan_en 0, before repair"
+repair_hold $hold_margin
 set func_cells [count_cells]
-report_slack "func, repaired"
+report_hold $report "func, scan_en 0, repaired"
+report_setup "func, repaired"
 
 # Shift mode
 # The first set_mode drops the functional constraints. The parasitics stay.
 set_mode shift
 read_sdc $::env(FLOW_SHIFT_SDC)
-report_slack "shift, routed"
-repair_timing -hold -hold_margin $hold_margin
+shift_scan_enable
+report_setup "shift, routed"
+report_hold $report "shift, scan_en 1, before repair"
+repair_hold $hold_margin
 set shift_cells [count_cells]
-report_slack "shift, repaired"
+report_hold $report "shift, scan_en 1, repaired"
+report_setup "shift, repaired"
 
 detailed_placement
 foreach inst $locked {
@@ -115,18 +116,18 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 check_overflow "the ECO"
 
-puts $report [format "%-40s %9d" "cells added, func" [expr {$func_cells - $cells_before}]]
-puts $report [format "%-40s %9d" "cells added, shift" [expr {$shift_cells - $func_cells}]]
-puts $report [format "%-40s %9d" "nets whose pins changed" [dict size $touched]]
-puts $report [format "%-40s %9d" "of these, wires taken off here" $rewired]
+puts $report [format "%-48s %9d" "cells added, func" [expr {$func_cells - $cells_before}]]
+puts $report [format "%-48s %9d" "cells added, shift" [expr {$shift_cells - $func_cells}]]
+puts $report [format "%-48s %9d" "nets whose pins changed" [dict size $touched]]
+puts $report [format "%-48s %9d" "of these, wires taken off here" $rewired]
 flush $report
 
 # Detailed route of the changed nets
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 drt::check_drc -output_file $build/reports/eco_drc_check.rpt
 set markers [count_drc_markers]
-puts $report [format "%-40s %9d" "DRC markers after the ECO" $markers]
-puts $report [format "%-40s %9d" "placed cells" [count_cells]]
+puts $report [format "%-48s %9d" "DRC markers after the ECO" $markers]
+puts $report [format "%-48s %9d" "placed cells" [count_cells]]
 close $report
 if {$markers > 0} {
   utl::error FLW 71 "$markers DRC markers after the ECO"

@@ -50,9 +50,9 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # Clock trees, routing and the final layout
-$(FLOW_DIR)/6_cts.odb: flow/cts.tcl flow/corners.tcl $(FLOW_DIR)/5_place.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
-$(FLOW_DIR)/7_route.odb: flow/route.tcl flow/corners.tcl $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
-$(FLOW_DIR)/7_1_eco.odb: flow/eco.tcl flow/corners.tcl $(FLOW_DIR)/7_route.spef $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+$(FLOW_DIR)/6_cts.odb: flow/cts.tcl flow/corners.tcl flow/modes.tcl $(FLOW_DIR)/5_place.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+$(FLOW_DIR)/7_route.odb: flow/route.tcl flow/corners.tcl flow/modes.tcl $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+$(FLOW_DIR)/7_1_eco.odb: flow/eco.tcl flow/corners.tcl flow/modes.tcl $(FLOW_DIR)/7_route.spef $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 $(FLOW_DIR)/8_finish.odb: flow/finish.tcl flow/corners.tcl $(FLOW_DIR)/7_1_eco.odb
 
 # The routed wires are extracted from the stage's DEF by OpenROAD's own

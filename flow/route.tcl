@@ -1,6 +1,7 @@
 # Routing: global route, antennas, detailed route and its check
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -24,32 +25,33 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 check_overflow "global route"
 
 # Timing on the global routes
-# Hold is repaired again with scan_en free and the same margin as in the
-# tree stage, since the routes eat into it.
+# Hold is repaired again with the same margin as in the tree stage, since
+# the routes eat into it, and with scan_en at 0 in the functional mode.
 estimate_parasitics -global_routing
-puts $report [format "%-38s %10.1f ps" "WNS setup, func, global route" [sta::worst_slack -max]]
-puts $report [format "%-38s %10.1f ps" "WNS hold, func, global route" [sta::worst_slack -min]]
+puts $report [format "%-48s %9.1f ps" "WNS setup, func, global route" [sta::worst_slack -max]]
 set cells_before [count_cells]
 global_route -start_incremental
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup
 }
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
+report_hold $report "func, scan_en 0, before repair"
+repair_hold $::env(FLOW_HOLD_MARGIN)
 set func_cells [count_cells]
+report_hold $report "func, scan_en 0, repaired"
 
 # Shift mode, from here to the end of the stage
 set_mode shift
 read_sdc $::env(FLOW_SHIFT_SDC)
+shift_scan_enable
 estimate_parasitics -global_routing
-puts $report [format "%-38s %10.1f ps" "WNS hold, shift, global route" [sta::worst_slack -min]]
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+report_hold $report "shift, scan_en 1, before repair"
+repair_hold $::env(FLOW_HOLD_MARGIN)
+report_hold $report "shift, scan_en 1, repaired"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 check_overflow "repair"
-puts $report [format "%-38s %10d" "hold cells added, func" [expr {$func_cells - $cells_before}]]
-puts $report [format "%-38s %10d" "hold cells added, shift" [expr {[count_cells] - $func_cells}]]
+puts $report [format "%-48s %9d" "hold cells added, func" [expr {$func_cells - $cells_before}]]
+puts $report [format "%-48s %9d" "hold cells added, shift" [expr {[count_cells] - $func_cells}]]
 
 # Antennas
 set antenna_violations [check_antennas]
