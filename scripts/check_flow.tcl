@@ -1,8 +1,10 @@
 # What the flow must never leave behind after placement: an unconstrained
-# endpoint or port, a constraint that matches nothing, an illegal SRAM or
-# an unconnected supply pin. Reads the placed DEF named by CHECK_DEF with
-# the slow-corner views and the SDC named by CHECK_SDC; ends in
-# "FLOW CHECK PASS" or "FLOW CHECK FAIL" with exit status 1.
+# endpoint or port, a register without a clock, a constraint that matches
+# nothing, an illegal SRAM or an unconnected supply pin. Reads the placed
+# DEF named by CHECK_DEF with the slow-corner views and the SDC named by
+# CHECK_SDC, in the mode named by CHECK_MODE (func or shift, set up as the
+# flow's stages set it up); ends in "FLOW CHECK PASS" or "FLOW CHECK FAIL"
+# with exit status 1.
 
 set platform $::env(PLATFORM_DIR)
 set failures 0
@@ -43,6 +45,19 @@ set unmatched [regexp -all -line {^\[WARNING STA-(0363|0364|0366|0367|0471|1551)
 set sdc_errors [regexp -all -line {^\[ERROR } $sdc_log]
 result constraints [expr {$unmatched == 0 && $sdc_errors == 0}] \
   "$unmatched names that match nothing, $sdc_errors errors in [file tail $::env(CHECK_SDC)]"
+
+# Mode
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+if {$mode == "shift"} {
+  source [file join [file dirname [info script]] .. flow modes.tcl]
+  shift_scan_enable
+} elseif {$mode != "func"} {
+  puts "unknown CHECK_MODE $mode"
+  exit 1
+}
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
 
 # The reset ports are asynchronous by the specification: they carry no
 # input delay and are bounded by set_max_delay instead, as is a register
@@ -101,6 +116,20 @@ foreach line [split $setup_log \n] {
 }
 result constrained [expr {$missing == 0}] \
   "$missing unconstrained endpoints, ports or unclocked registers; $excused reset ports or their first registers, bounded by set_max_delay"
+
+# Clocks: a rising clock edge at every register and SRAM clock pin
+# A register that only a falling edge reaches, as behind a clock gate whose
+# rising arc the timer dropped, is timed nowhere.
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+result clocked [expr {[llength $clock_pins] > 0 && [llength $unclocked] == 0}] \
+  [expr {[llength $unclocked] ? "[llength $unclocked] of [llength $clock_pins] register clock pins without a rising clock edge in $mode mode, first [lrange $unclocked 0 1]" : "[llength $clock_pins] register clock pins take a rising clock edge in $mode mode"}]
 
 # SRAMs: fixed, inside the core, on the manufacturing grid, apart
 set block [ord::get_db_block]

@@ -29,20 +29,35 @@ check-floorplan-negative: $(CHECK_DEF)
 	@echo "check-floorplan-negative: the pin short of the notch was refused"
 
 CHECK_SDC ?= constraints/tuff_fps_func.sdc
+CHECK_SHIFT_SDC ?= constraints/tuff_fps_shift.sdc
+CHECK_FLOW_RUN = CHECK_DEF=$(CHECK_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/check_flow.tcl
 
 .PHONY: check-flow check-flow-negative
 
-check-flow: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/check_flow.tcl \
-	  > $(FLOW_DIR)/reports/check_flow.rpt 2>&1; grep -E "^(PASS|FAIL|      )|FLOW CHECK" $(FLOW_DIR)/reports/check_flow.rpt
-	grep -q "^FLOW CHECK PASS" $(FLOW_DIR)/reports/check_flow.rpt
+# Each mode in a session of its own, both run even if the first fails
+check-flow: $(CHECK_DEF) flow/modes.tcl
+	@status=0; \
+	CHECK_SDC=$(CHECK_SDC) CHECK_MODE=func $(CHECK_FLOW_RUN) > $(FLOW_DIR)/reports/check_flow.rpt 2>&1; \
+	CHECK_SDC=$(CHECK_SHIFT_SDC) CHECK_MODE=shift $(CHECK_FLOW_RUN) > $(FLOW_DIR)/reports/check_flow_shift.rpt 2>&1; \
+	for mode in func shift; do \
+	  file=$(FLOW_DIR)/reports/check_flow$$(test $$mode = func || echo _$$mode).rpt; \
+	  echo "$$mode:"; grep -E "^(PASS|FAIL|      )|FLOW CHECK" $$file; \
+	  grep -q "^FLOW CHECK PASS" $$file || status=1; \
+	done; \
+	exit $$status
 
-# An SDC with an exception that names no pin must fail the check
-check-flow-negative: $(CHECK_DEF)
-	! CHECK_DEF=$(CHECK_DEF) CHECK_SDC=tests/cases/unmatched_constraint.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) scripts/check_flow.tcl > $(FLOW_DIR)/reports/check_flow_negative.rpt 2>&1
+# An SDC with an exception that names no pin must fail the check, and so
+# must shift mode with scan_en held at its port again, which leaves the
+# registers behind the clock gates without a rising edge in OpenROAD's timer
+check-flow-negative: $(CHECK_DEF) flow/modes.tcl
+	! CHECK_SDC=tests/cases/unmatched_constraint.sdc $(CHECK_FLOW_RUN) > $(FLOW_DIR)/reports/check_flow_negative.rpt 2>&1
 	grep -q "^FAIL  constraints .* 1 names that match nothing" $(FLOW_DIR)/reports/check_flow_negative.rpt
 	@echo "check-flow-negative: the unmatched constraint was refused"
+	! CHECK_SDC=$(CHECK_SHIFT_SDC) CHECK_MODE=shift CHECK_EDIT=tests/cases/check_flow_scan_enable_port.tcl \
+	  $(CHECK_FLOW_RUN) > $(FLOW_DIR)/reports/check_flow_negative_shift.rpt 2>&1
+	grep "^FAIL  clocked" $(FLOW_DIR)/reports/check_flow_negative_shift.rpt
+	grep -q "^FAIL  clocked .* in shift mode, first .*u_eb\.g_entry" $(FLOW_DIR)/reports/check_flow_negative_shift.rpt
+	@echo "check-flow-negative: the registers left without a clock in shift mode were refused"
 
 # Clock skew and insertion of the routed layout in both modes at every corner
 CLOCK_DB ?= $(FLOW_DIR)/7_1_eco.odb
