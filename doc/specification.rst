@@ -500,9 +500,24 @@ the limit. Sign-off's own clock check holds the register clock pins to
 Hold margins
 ~~~~~~~~~~~~
 
-Hold is repaired three times, each time on a truer view of the wires, at FF
-and with ``scan_en`` free so that the shift paths are repaired as well. The
-tree stage times placement estimates and the routing stage global-route
+Hold is repaired three times at FF, each time on a truer view of the
+wires, first in functional mode and then in shift mode. The functional
+passes hold ``scan_en`` at 0, as sign-off does. The scan inputs are
+repaired there all the same, because the scan flop's Liberty gives their
+hold check an arc without a condition, which ``scan_en`` at 0 leaves in
+place. Sign-off times them in functional mode too.
+
+In shift mode the flow holds ``scan_en`` at 1 on the scan flops' own SE
+pins instead of on the port, and leaves the clock gates' test pin free.
+The gate's Liberty has its rising clock arc without a condition, beside a
+falling arc for "ENA + !ENA * SE". OpenROAD's timer drops the unconditioned
+arc once that condition is true, and with the test pin at 1 the 6,624
+registers behind the 48 gates would get no rising edge. The gates' own
+checks on the test pin are left out, since ``scan_en`` does not move during
+the shift. Sign-off keeps ``scan_en`` on the port, as the shift constraints
+set it.
+
+The tree stage times placement estimates and the routing stage global-route
 estimates, and both repair to a margin of 8 ps. That is how much better
 these estimates read hold than the extraction after routing. Over the
 endpoints within 20 ps of a miss on the layout signed off at commit
@@ -517,6 +532,33 @@ to 5 ps and setup to 0 ps. With the same parasitics the place-and-route
 session reads the worst hold 0.7 to 0.8 ps better than sign-off, and the
 wires of the new buffers are only estimated until the next extraction. The
 5 ps cover both.
+
+Asked for a margin directly, the repair also pads ends that already meet
+it. On the release 1.0 layout the ECO stage added 1,993 cells in
+functional mode for one end 0.14 ps short of 5 ps. In a repeat of that
+repair, 1,624 of its 1,942 cells went to the scan inputs of the
+elastic-buffer entries. The routing and ECO stages therefore repair only
+the ends that their view shows short. For each repair the margin is added
+to the clocks' 8 ps of hold uncertainty, the repair is asked for a margin
+just under zero, and the uncertainty is then set back. The tree stage asks
+for its margin directly. Many of its ends are far short (the SRAM inputs
+by up to 42 ps), and there the padding of the ends nearby saves cells:
+3,054 in functional mode against 5,649 for the short ends alone, in a
+trial on the same tree (run record *Clock gates in shift mode, and hold
+repair by stage*).
+
+========== ====================== ======= ================================
+Stage      Wires                  Margin  Ends repaired, each mode
+========== ====================== ======= ================================
+Tree       placement estimate     8 ps    short ones and those near them
+Routing    global-route estimate  8 ps    short ones only
+ECO        extraction             5 ps    short ones only
+========== ====================== ======= ================================
+
+Each stage's report gives the worst and total hold slack and the cell
+count in each mode before and after its repair. The hold cells that each
+stage adds are listed in the run record *Clock gates in shift mode, and
+hold repair by stage*.
 
 ===================================== ==================================================
 Crossing                              Scheme
