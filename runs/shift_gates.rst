@@ -147,6 +147,11 @@ Open points
   renamed, the same repair added 22 cells. The router treats its own hold
   cells differently there, and why is not known, so the trial was not
   taken into the flow.
+- The router has an option of its own that keeps nothing in hand at ends
+  that meet the margin. In trials it took 3 cells for that routing-stage
+  shift repair, and 2,864 instead of 3,054 for the tree stage's functional
+  repair. Options of the team's tools belong with their settings, apart
+  from the flow's scripts, so it was not taken up here.
 - Setup at SS fell by 3.2 ps with the new layout, still well above the
   target of 34 ps. Its cause was not looked into.
 - Of sign-off's checks only slack and electrical were run. ``make
