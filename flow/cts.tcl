@@ -248,6 +248,241 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
 report_latency "Trees at one target of [format %.1f $target] ps"
 set clock_cells [count_cells]
 
+# Scan restitch
+# The chains were stitched along the rows before the tree existed, and half
+# of their links joined registers on different leaves, most of them in the
+# elastic buffers' entry banks, where every other link crossed to another
+# clock gate. The skew and derate on the unshared clock paths then cost
+# those scan paths their hold margin, and each repair padded them. Each
+# chain keeps its registers, its first and last register and its ports,
+# and is reordered down the tree: leaf by leaf, the nearest subtree next,
+# and within a leaf the nearest register next.
+proc scan_clock_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pin {A CLK} {
+        set input [[$iterm getInst] findITerm $pin]
+        if {$input != "NULL" && [$input getNet] != "NULL"} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# The placement's repair left inverter pairs and buffers on a few links.
+proc scan_next_input {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set following {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getName] == "SI"} {
+          return [$iterm getInst]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] == "A" && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+          lappend following [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $following
+  }
+  return NULL
+}
+
+proc scan_drop_dead {net} {
+  if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver == "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return [expr {1 + [scan_drop_dead $input]}]
+}
+
+proc scan_distance {inst x y} {
+  lassign [$inst getLocation] ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+proc scan_walk {net} {
+  global scan_children scan_on scan_under scan_x scan_y scan_order
+  set pending [concat $scan_children($net) [expr {[llength $scan_on($net)] ? [list "on $net"] : {}}]]
+  while {[llength $pending] > 0} {
+    set best 0
+    set best_distance 1e18
+    for {set index 0} {$index < [llength $pending]} {incr index} {
+      set item [lindex $pending $index]
+      set insts [expr {[string match "on *" $item] ? $scan_on($net) : $scan_under($item)}]
+      foreach inst $insts {
+        set distance [scan_distance $inst $scan_x $scan_y]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+    }
+    set item [lindex $pending $best]
+    set pending [lreplace $pending $best $best]
+    if {![string match "on *" $item]} {
+      scan_walk $item
+      continue
+    }
+    set left $scan_on($net)
+    while {[llength $left] > 0} {
+      set nearest 0
+      set nearest_distance 1e18
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        set distance [scan_distance [lindex $left $index] $scan_x $scan_y]
+        if {$distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+      }
+      set inst [lindex $left $nearest]
+      set left [lreplace $left $nearest $nearest]
+      lappend scan_order $inst
+      lassign [$inst getLocation] scan_x scan_y
+    }
+  }
+}
+
+proc scan_link_figures {order} {
+  set crossings 0
+  set length 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set from [lindex $order [expr {$index - 1}]]
+    set to [lindex $order $index]
+    if {[[$from findITerm CLK] getNet] != [[$to findITerm CLK] getNet]} {
+      incr crossings
+    }
+    lassign [$from getLocation] x y
+    incr length [scan_distance $to $x $y]
+  }
+  return [list $crossings [ord::dbu_to_microns $length]]
+}
+
+puts $report ""
+puts $report "Scan chains reordered down the tree (links between leaves, link length in um)"
+puts $report [format "%-6s %8s %10s %10s %10s %10s" chain flops "leaves" "" "length" ""]
+puts $report [format "%-6s %8s %10s %10s %10s %10s" "" "" before after before after]
+set scan_rows {}
+set scan_lists {}
+set scan_dropped 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set old_order {}
+  set inst [scan_next_input $port_net]
+  while {$inst != "NULL"} {
+    if {[llength $old_order] > 100000} {
+      utl::error FLW 62 "Scan chain $chain does not end"
+    }
+    lappend old_order $inst
+    set inst [scan_next_input [[$inst findITerm QN] getNet]]
+  }
+  if {[llength $old_order] < 3} {
+    utl::error FLW 63 "Scan chain $chain has [llength $old_order] registers"
+  }
+
+  array unset scan_children
+  array unset scan_on
+  array unset scan_under
+  set roots {}
+  foreach inst [lrange $old_order 1 end-1] {
+    set net [[$inst findITerm CLK] getNet]
+    if {![info exists scan_on($net)]} {
+      set scan_on($net) {}
+      set scan_children($net) {}
+    }
+    lappend scan_on($net) $inst
+    lappend scan_under($net) $inst
+    while {1} {
+      set parent [scan_clock_parent $net]
+      if {$parent == "NULL"} {
+        if {[lsearch -exact $roots $net] < 0} {
+          lappend roots $net
+        }
+        break
+      }
+      if {![info exists scan_children($parent)]} {
+        set scan_children($parent) {}
+        set scan_on($parent) {}
+      }
+      if {[lsearch -exact $scan_children($parent) $net] < 0} {
+        lappend scan_children($parent) $net
+      }
+      lappend scan_under($parent) $inst
+      set net $parent
+    }
+  }
+  if {[llength $roots] != 1} {
+    utl::error FLW 64 "Scan chain $chain spans [llength $roots] clock roots"
+  }
+
+  set first [lindex $old_order 0]
+  set last [lindex $old_order end]
+  lassign [$first getLocation] scan_x scan_y
+  set scan_order [list $first]
+  scan_walk [lindex $roots 0]
+  lappend scan_order $last
+
+  set old_nets {}
+  for {set index 1} {$index < [llength $scan_order]} {incr index} {
+    set input [[lindex $scan_order $index] findITerm SI]
+    lappend old_nets [$input getNet]
+    $input disconnect
+    $input connect [[[lindex $scan_order [expr {$index - 1}]] findITerm QN] getNet]
+  }
+  foreach net [lsort -unique $old_nets] {
+    incr scan_dropped [scan_drop_dead $net]
+  }
+
+  lassign [scan_link_figures $old_order] old_crossings old_length
+  lassign [scan_link_figures $scan_order] new_crossings new_length
+  puts $report [format "%-6d %8d %10d %10d %10.1f %10.1f" $chain [llength $scan_order] \
+                  $old_crossings $new_crossings $old_length $new_length]
+  set domain [lindex [[lindex $roots 0] getBTerms] 0]
+  lappend scan_rows [format "%-6d %-10s %8d %12.1f  %s / %s" $chain [$domain getName] \
+                       [llength $scan_order] $new_length [$first getName] [$last getName]]
+  lappend scan_lists $scan_order
+}
+puts $report [format "%-44s %8d" "link buffers and inverters removed" $scan_dropped]
+flush $report
+
+set chains_file [open $build/reports/scan_chains_tree.rpt w]
+puts $chains_file "Scan chains of tuff_fps, reordered down the clock tree by flow/cts.tcl"
+puts $chains_file "Chain k runs from scan_in\[k\] to scan_out\[k\]. Every scan flop has only QN, so each link inverts."
+puts $chains_file "link_um is the Manhattan length of the links between registers, after the tree."
+puts $chains_file ""
+puts $chains_file [format "%-6s %-10s %8s %12s  %s" chain domain flops link_um "first / last"]
+foreach row $scan_rows {
+  puts $chains_file $row
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  puts $chains_file ""
+  puts $chains_file "Chain $chain"
+  foreach inst [lindex $scan_lists $chain] {
+    puts $chains_file "  [$inst getName]"
+  }
+}
+close $chains_file
+
 # Timing behind the tree
 # The port budgets follow the mean arrival of the built trees.
 set ::clock_tree_built 1
