@@ -314,10 +314,16 @@ in block 0 of its cycle.
 Scan
 ----
 
-The block has sixteen scan chains, each in one clock domain, stitched by
-placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan
+The block has sixteen scan chains, each in one clock domain. They are
+stitched by placement, and after the clock trees are built each chain is
+reordered so that consecutive registers share a leaf of the tree wherever
+the chain allows. The reorder keeps each chain's registers, length and
+ends. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan
 flop has only an inverted output, so each link of a chain inverts, and a
 chain's output is its input inverted once for each register it passes.
+Test patterns must follow the order of the final netlist, which the tree
+stage lists in build/flow/reports/scan_chains_tree.rpt in the scan
+stage's format.
 
 ===== ============ ========== =========================================
 Chain Domain       Registers  Note

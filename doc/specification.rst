@@ -669,8 +669,17 @@ Test
 ----
 
 Sixteen scan chains, one domain each: one per rx domain, ten in core_clk
-and two in hclk, stitched by placement. Clock gates take ``scan_en`` on
-their test pin, and reset synchronizers are bypassed by ``test_mode``.
+and two in hclk. They are stitched by placement after the first global
+placement, and once the clock trees are built each chain is reordered
+leaf by leaf down its tree, keeping its registers, its first and last
+register and its ports. A scan path then joins registers on different
+leaves, or behind different clock gates, only where its chain moves on to
+the next leaf, because the skew and derate between two leaves come
+straight off the hold slack of a scan path between them. Before the
+reorder about half of the links crossed leaves, and the repairs put 5,071
+of release 1.0's 9,778 hold cells on scan inputs (run record *Scan chain
+order run*). Clock gates take ``scan_en`` on their test pin, and reset
+synchronizers are bypassed by ``test_mode``.
 
 Testbench
 ---------
