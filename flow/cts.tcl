@@ -249,14 +249,13 @@ report_latency "Trees at one target of [format %.1f $target] ps"
 set clock_cells [count_cells]
 
 # Scan restitch
-# The chains were stitched along the rows before the tree existed, and half
-# of their links joined registers on different leaves, most of them in the
-# elastic buffers' entry banks, where every other link crossed to another
-# clock gate. The skew and derate on the unshared clock paths then cost
-# those scan paths their hold margin, and each repair padded them. Each
-# chain keeps its registers, its first and last register and its ports,
-# and is reordered down the tree: leaf by leaf, the nearest subtree next,
-# and within a leaf the nearest register next.
+# The chains were stitched along the rows before the tree existed, so half
+# of their links joined two leaves, and in the elastic buffers' entry banks
+# nearly every link joined two clock gates. The skew between the leaves
+# then took the hold slack of those scan paths, and every repair padded
+# them. Each chain keeps its registers, its first and last register and its
+# ports, and is reordered down the tree: the nearest subtree next, and
+# within a leaf the nearest register next.
 proc scan_clock_parent {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
