@@ -495,8 +495,36 @@ detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup at SS
+# With scan_en held at 0 the repair sees no slew on the scan enable tree,
+# and it once sized an inverter there down to 330 ps at SS on the routed
+# wires, over the 320 ps limit. The tree gets its sizes back after it.
+set scan_en_sizes {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets] > 0} {
+  set following {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend scan_en_sizes [list [$inst getName] [$inst getMaster]]
+        lappend following [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set nets $following
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+set resized 0
+foreach entry $scan_en_sizes {
+  lassign $entry name master
+  set inst [$block findInst $name]
+  if {$inst != "NULL" && [$inst getMaster] != $master} {
+    $inst swapMaster $master
+    incr resized
+  }
+}
+puts $report [format "%-44s %8d" "scan enable tree cells sized back" $resized]
 set setup_cells [count_cells]
 
 # Hold at FF
