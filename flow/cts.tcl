@@ -5,6 +5,7 @@ read_db $build/5_place.odb
 read_sdc $::env(FLOW_SDC)
 set_flow_rc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 set block [ord::get_db_block]
 set report_file $build/reports/cts.rpt
@@ -264,6 +265,8 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 set setup_cells [count_cells]
+# Delay cells for hold repair alone
+unset_dont_use $delay_cells
 
 # Hold at FF
 # scan_en is left free here, so that the shift paths along the chains are

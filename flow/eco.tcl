@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_flow_rc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 
@@ -59,6 +60,8 @@ global_route -start_incremental
 if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+# Delay cells for hold repair alone
+unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

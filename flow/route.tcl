@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_flow_rc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 set report_file $build/reports/route.rpt
 set report [open $report_file w]
@@ -34,6 +35,8 @@ global_route -start_incremental
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup
 }
+# Delay cells for hold repair alone
+unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
