@@ -27,7 +27,7 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins
 # The tree builder would put the twelve SRAMs on a macro tree of their own,
 # clocked apart from the registers beside them. Their pins come off before
-# the tree and are hung on a leaf of the register tree after it.
+# the tree and are hung on the register tree after it.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -64,9 +64,30 @@ proc tree_port {net} {
   return ""
 }
 
+# The net one level above a tree net, or NULL where no buffer drives it
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
 # Each SRAM takes the leaf net of the nearest register on its own clock
 # whose leaf carries no other SRAM. Two of them on one leaf, 50 fF, slowed
 # its edges to 66 ps at SS even behind a BUFx16f.
+#
+# The SRAM is then clocked ahead of the registers beside it, since its
+# typical view asks 50 ps of hold at every input at every corner. Its pin
+# moves from the leaf onto a buffer of its own beside the pin, fed from the
+# net two levels above the leaf, which skips one level of the tree. With
+# the pin hung on the net one level up and no buffer of its own, those nets
+# had edges of 77 to 184 ps at SS and core_clk spread over 90 ps.
+set sram_branch_cell BUFx16f_ASAP7_75t_L
 set registers {}
 set sram_leaves {}
 foreach inst [$block getInsts] {
@@ -93,15 +114,23 @@ foreach entry $sram_pins {
   if {$best == ""} {
     utl::error FLW 60 "No leaf of the $port tree for [[$pin getInst] getName]"
   }
-  $pin connect $best
+  set trunk [tree_parent [tree_parent $best]]
+  if {$trunk == "NULL"} {
+    utl::error FLW 62 "No net two levels above [$best getName]"
+  }
+  $pin connect $trunk
+  set sram [[$pin getInst] getName]
+  set location [list [expr {[ord::dbu_to_microns $x] - 2.0}] [ord::dbu_to_microns $y]]
+  insert_buffer -buffer_cell $sram_branch_cell -load_pins [sta::find_pin $sram/clk] \
+    -location $location -buffer_name sram_clk -net_name sram_clk
   lappend sram_leaves $best
-  puts $report [format "%-44s %-28s %6.1f um" [[$pin getInst] getName] [$best getName] \
-                  [ord::dbu_to_microns $best_distance]]
+  puts $report [format "%-44s %-28s %6.1f um  %s" $sram [$best getName] \
+                  [ord::dbu_to_microns $best_distance] [$trunk getName]]
 }
 
-# An SRAM clock pin loads its leaf some 25 fF, as much as fifty registers,
-# which slowed the edges at that leaf's registers past the 60 ps limit. The
-# buffer that drives such a leaf is made the strongest of the tree's kind.
+# The buffer that drives each chosen leaf is made the strongest of the
+# tree's kind. That was needed while the SRAM pins, some 25 fF each, hung on
+# the leaves themselves, and the offset was timed with it kept.
 set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach net [lsort -unique $sram_leaves] {
   foreach iterm [$net getITerms] {
