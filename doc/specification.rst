@@ -529,6 +529,65 @@ Snapshots, core to hclk               the same handshake the other way
 Resets between domains                two-flop synchronizer, assertion and release
 ===================================== ==================================================
 
+SRAM hold
+~~~~~~~~~
+
+The SRAM views are typical only and ask 50 ps of hold at every input at
+every corner, against a few ps at a register. Clocked with the registers
+beside them, the SRAMs of release 1.0 took 3,315 hold cells in the cones
+that end at SRAM inputs alone, a third of all its hold cells. Each SRAM is
+therefore clocked ahead of its registers. The tree stage still picks the
+leaf of the nearest core_clk register, but the SRAM clock pin is driven by
+a BUFx16f of its own beside the pin, fed from the tree net two levels above
+that leaf, so the SRAM skips one level of the tree. In the run "SRAM hold
+and delay cells" that made its clock 31 to 53 ps earlier at SS and 16 to
+34 ps earlier at FF than release 1.0's leaves, about 41 ps and 24 ps on
+average.
+
+The offset is sized at SS, where it is largest, and the skew limit binds
+there. In the same run core_clk spans 64.7 ps at SS, 56.6 ps at TT and
+51.2 ps at FF in both modes, against the limit of 80 ps, and its latest
+pin is at 286.6 ps. By the arrivals along the tree, a branch from one
+level higher would start about 40 ps earlier still at SS and leave no room
+under the limit, so it was not tried. With the pin hung on the net one
+level up and no buffer of its own, those nets had edges of 77 to 184 ps at
+SS and core_clk spread over 90 ps. The offset costs setup on the paths
+into the SRAMs and gives as much to the paths out of them, which both have
+over 350 ps in hand. Hold repair covers the rest of the 50 ps, with the
+delay cells below.
+
+Delay cells
+~~~~~~~~~~~
+
+Hold repair may use the kit's delay cells HB1xp67 to HB4xp67. The flow's
+don't-use list keeps the platform's bar on every ``xp`` cell, and each
+stage frees the four delay cells after its setup repair and just before
+its hold repair, so that no other step places them. Their timing tables
+give the delay below (RVT, 20 ps input slew, 1.5 fF load, mean of rise and
+fall):
+
+=========== =========== ========= ========= ================
+Cell        Area (um2)  FF (ps)   SS (ps)   FF ps per um2
+=========== =========== ========= ========= ================
+BUFx2       0.073       17.7      31.6      243
+BUFx4       0.102       22.0      39.1      216
+HB1xp67     0.058       21.0      40.0      361
+HB2xp67     0.073       29.9      58.2      410
+HB3xp67     0.087       39.0      78.4      446
+HB4xp67     0.102       49.0      100.5     480
+=========== =========== ========= ========= ================
+
+Hold is repaired at FF, where a delay cell gives 1.5 to 2 times a BUFx2's
+delay for its area. At SS its delay grows 1.90 to 2.05 times against 1.78
+for a BUFx2, so a ps of hold bought with a delay cell costs 7 to 15% more
+setup at SS, and hold repair does not break setup to pad a path. The delay
+cells are 4 to 7 sites wide, with M1 pins shaped like BUFx2's. In the
+layouts of the same run, the router's pin access found access points for
+every pin, and the detailed route and the ECO route ended with 0 DRC
+markers. With the SRAM offset in place, the delay cells took hold cells
+from 7,300 to 6,962 and cell area down by 158.8 um2, for 2.6 ps of setup
+at SS.
+
 Resets
 ------
 
