@@ -96,10 +96,10 @@ its slew at SS from 125 to 151 ps. With the offset in place, the delay
 cells take hold cells from 7,300 to 6,962 and cell area down by 158.8 um2,
 for 2.6 ps of setup (43.7 to 41.1 ps). The worst path of the combined
 build (``g_lane[3].u_delay_line.room_q[8]``) has no delay cell either. Its
-launch clock comes 10 ps later than in release 1.0, on the tree net that
-now also feeds lane 3's SRAM branches, and its adder cells were sized
-differently. In every build the tree stage's setup repair stops at 0 ps,
-so setup slack after the ECO stage varies by some 10 ps between builds.
+launch clock comes 10 ps later than in release 1.0, and its adder cells
+were sized differently (not traced further). In every build the tree
+stage's setup repair stops at 0 ps, and the setup slack after the ECO
+stage ranged from 39.3 to 52.7 ps over these four builds.
 
 Clock trees of the combined build, ``make clock-report`` on 7_1_eco::
 
@@ -124,8 +124,9 @@ From the INVBUF tables (RVT, input slew 20 ps, load 1.5 fF), an HB1xp67
 delays 21.0 ps at FF in 0.058 um2 and an HB4xp67 49.0 ps in 0.102 um2,
 against 17.7 ps in 0.073 um2 for BUFx2. That is 1.5 to 2 times the hold per
 area. Their SS delay is 1.90 to 2.05 times the FF delay, against 1.78 for
-BUFx2, so a ps of hold bought with them costs 7 to 15% more setup. The repair used
-mostly HB1xp67 (6,769 of 6,962 in the combined build) and some HB2xp67.
+BUFx2, so a ps of hold bought with them costs 7 to 15% more setup. The
+repair used mostly HB1xp67 (6,769 of 6,962 in the combined build) and some
+HB2xp67.
 
 The delay cells' A and Y pins are M1 shapes like BUFx2's. ``pin_access`` on
 the delay-cell build's ECO layout reported::
@@ -135,9 +136,9 @@ the delay-cell build's ECO layout reported::
   #access points         = 40109
   #stdCellPinNoAp        = 0
 
-The detailed route took as many iterations as release 1.0's (4,899 against
-4,978 violations in the first one) and ended with 0 markers, and so did the
-ECO route in every build.
+The detailed route of the delay-cell build met about as many violations
+in its first iteration as release 1.0's (4,899 against 4,978) and ended
+with 0 markers, as did the ECO route of every build.
 
 Final layout
 ------------
