@@ -31,8 +31,8 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir /opt/signoff constraints/tuff_fps_func.sdc
 
-# The elastic buffer's clock gates stay as instantiated.
-set_dont_touch [get_cells *.u_clock_gate.u_icg]
+# Clock gates stay as instantiated.
+set_dont_touch [get_cells *clock_gate.u_icg]
 
 synthesize -effort high -stages $out_dir/stages
 
