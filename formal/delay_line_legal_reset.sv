@@ -47,6 +47,7 @@ module delay_line_legal_reset
   fps_delay_line u_delay_line (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .in_valid     (in_valid),
     .in_data      (in_data),
     .in_oh        (in_oh),

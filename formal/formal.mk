@@ -37,19 +37,21 @@ formal:
 # Delay line against sign-off mutant 102, whose in_ready_history keeps shifting during reset, under
 # core resets of legal length (delay_line_mutant.sby). Both copies come from rtl/ through the seds of
 # tests/cases at run time. The proof must PASS, and the copy whose write pointer keeps its value
-# through reset must FAIL on outputs_agree.
+# through reset must FAIL on outputs_agree. The copies take the clock gates' enables onto their
+# registers, so the proof stays in one clock.
 DELAY_LINE_MUTANT_DIR := $(FORMAL_BUILD)/delay_line_mutant
 DELAY_LINE_CUT := tests/cases/delay_line_rams_cut.sed
+DELAY_LINE_GATES := tests/cases/delay_line_gates_as_enables.sed
 DELAY_LINE_RENAME := -e 's/^module fps_delay_line$$/module fps_delay_line_mutant/'
 
 .PHONY: delay-line-copies mutant-proof-delay-line mutant-proof-delay-line-negative
 
 delay-line-copies:
 	@mkdir -p $(DELAY_LINE_MUTANT_DIR)
-	sed -f $(DELAY_LINE_CUT) rtl/fps_delay_line.sv > $(DELAY_LINE_MUTANT_DIR)/fps_delay_line.sv
-	sed -f tests/cases/mutant_in_ready_history_unreset.sed -f $(DELAY_LINE_CUT) $(DELAY_LINE_RENAME) \
+	sed -f $(DELAY_LINE_CUT) -f $(DELAY_LINE_GATES) rtl/fps_delay_line.sv > $(DELAY_LINE_MUTANT_DIR)/fps_delay_line.sv
+	sed -f tests/cases/mutant_in_ready_history_unreset.sed -f $(DELAY_LINE_CUT) -f $(DELAY_LINE_GATES) $(DELAY_LINE_RENAME) \
 	  rtl/fps_delay_line.sv > $(DELAY_LINE_MUTANT_DIR)/fps_delay_line_mutant.sv
-	sed -f tests/cases/delay_line_wp_unreset.sed -f $(DELAY_LINE_CUT) $(DELAY_LINE_RENAME) \
+	sed -f tests/cases/delay_line_wp_unreset.sed -f $(DELAY_LINE_CUT) -f $(DELAY_LINE_GATES) $(DELAY_LINE_RENAME) \
 	  rtl/fps_delay_line.sv > $(DELAY_LINE_MUTANT_DIR)/fps_delay_line_wp_unreset.sv
 	! cmp -s $(DELAY_LINE_MUTANT_DIR)/fps_delay_line.sv $(DELAY_LINE_MUTANT_DIR)/fps_delay_line_mutant.sv
 	! cmp -s $(DELAY_LINE_MUTANT_DIR)/fps_delay_line.sv $(DELAY_LINE_MUTANT_DIR)/fps_delay_line_wp_unreset.sv
