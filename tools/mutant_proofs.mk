@@ -6,7 +6,7 @@ MUTANT_PROOF = GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" THREADS=$(THREADS) WALL
                CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" tools/mutant_proof.sh
 
 RST_SYNC_PROOF_SOURCES = rtl/fps_rst_sync.sv formal/rst_sync_late_release.sv
-DELAY_LINE_PROOF_SOURCES = rtl/fps_pkg.sv rtl/fps_delay_line.sv rtl/dl_ram_256x128.sv rtl/dl_ram_256x32.sv \
+DELAY_LINE_PROOF_SOURCES = rtl/fps_pkg.sv rtl/fps_clock_gate.sv rtl/fps_delay_line.sv rtl/dl_ram_256x128.sv rtl/dl_ram_256x32.sv \
                            formal/delay_line_legal_reset.sv
 
 .PHONY: mutant-proof-rst-sync mutant-proof-rst-sync-negative mutant-eqcheck-delay-line
