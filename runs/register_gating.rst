@@ -23,8 +23,9 @@ bundle is sent 9.7e4 times a second (``bundle_req``), the bus writes
 0.04% (core) of the run. The workload has no counted events.
 
 The estimate takes a register clock pin at 1.26 uW at 1.0625 GHz (the fit
-in the area and power record, section *Register clock pins*) and 0.47 uW
-at 400 MHz, plus the record's 0.2 uW of leaf wire per pin at the core
+in the run record *Where the cells and the power go*, section *Register
+clock pins*) and 0.47 uW
+at 400 MHz, plus that record's 0.2 uW of leaf wire per pin at the core
 clock. A gate costs what the 48 elastic buffer gates draw (0.43 uW at
 781 MHz), scaled to its clock. A group saves its pins and leaf wire on the
 cycles where the gate is shut, less its gates.
@@ -47,11 +48,12 @@ Snapshot                        core_clk 898       29    ``snapshot_load``      
 Every group pays for itself, by 5 uW for the three short words and by
 more than 1 mW for the counters and the snapshot, so all are gated: 3,061
 registers behind 104 gates, about 3.0 mW in all. That is less than the
-3.7 mW of the area and power record, which took a gate as open on twice
+3.7 mW of that record, which took a gate as open on twice
 the toggle rate of its busiest bit. The shadow and snapshot gates open on
-every handshake, which their registers' toggles do not show. The gates follow the
-words, at most 32 registers each, and the bundle's control and command
-bits share the holdoff word's gate. The short hclk words keep their
+every handshake, which their registers' toggles do not show.
+
+The gates follow the words, at most 32 registers each, and the bundle's
+control and command bits share the holdoff word's gate. The short hclk words keep their
 write select behind their shared gate. A counter's gate opens on its
 event, since with no event the count would only add zero.
 
