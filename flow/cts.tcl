@@ -37,8 +37,13 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The leaves are BUFx4f, the weakest buffer of the slew loop below, which
+# moves any leaf that comes out too slow to BUFx6f. The tree's power is
+# mostly in its leaves, and these draw less than BUFx6f leaves with no more
+# hold cells behind them.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -sink_clustering_buffer BUFx4f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_size 64 -sink_clustering_max_diameter 100
 
 # A register clock net is a leaf of a free tree when buffers alone lead back
 # to a clock port. Behind a clock gate it is not.
