@@ -497,6 +497,16 @@ the routed layout, in both modes at SS, TT and FF, and fails on any pin over
 the limit. Sign-off's own clock check holds the register clock pins to
 60 ps at TT.
 
+The leaves of the trees are BUFx4f, the weakest buffer that the slew loop
+starts from, and a leaf may take up to 64 registers within 100 um. The
+tree builder's own slew aim of 50 ps keeps the core tree's leaves at about
+26 registers. Most of the tree's power is in its leaves, and BUFx4f leaves
+bring it from 8.4 mW to 8.0 mW at TT. Every tree pin stays at 56.1 ps or
+less at SS (run record Local skew and the tree's buffers). Local skew
+costs few hold cells on the D pins, 114 between registers of one unit in
+that run. Where it does cost cells is between scan chain neighbours on
+different leaves, about 4,900 of them.
+
 Hold margins
 ~~~~~~~~~~~~
 
