@@ -20,10 +20,11 @@ Common-path pessimism
 The place-and-route session and sign-off's timing scripts (timing, both
 modes, SS, TT and FF) both run OpenSTA's common-path pessimism removal
 as it comes: ``sta_crpr_enabled`` is 1 and ``sta_crpr_mode`` is
-``same_pin``, and neither the flow nor sign-off sets either. Every hold
-path in sign-off's reports carries the credit (``clock reconvergence
+``same_pin``, and neither the flow nor sign-off sets either. Every path
+in sign-off's hold reports carries the credit (``clock reconvergence
 pessimism -15.5`` on its worst func FF path), and so does every path
-below.
+below. The credit covers only the tree above the point where two paths
+part, so it cannot help two neighbours whose paths part at the root.
 
 Paths read
 ----------
@@ -45,7 +46,7 @@ gather_low[124] to ram_wdata_low[118]       leaf_105    leaf_85    -12.6  6.4
 
 All three capture on clknet_leaf_85_core_clk, the leaf that carries the
 lane's 256x128 SRAM. The slew loop had moved its buffer to BUFx24 at
-79.6 ps, but the SRAM's wire keeps the leaf slow: 41.5 fF, 21.9 ps of
+79.6 ps, but with the SRAM on it the leaf stays slow: 41.5 fF, 21.9 ps of
 wire delay and 68.8 ps at the register pins (FF, estimate), so the
 capture edge arrives at 183.0 ps against 141.2 ps at the launch. A
 stronger buffer cannot help a wire, so the fix belongs to the SRAM
@@ -100,34 +101,37 @@ and the tree builder then aims at 50 ps at the register pins. In release
 1.0, core_clk had 456 leaves for 13,951 sinks, 253 of them with exactly
 32, the rx trees 123 to 132 leaves of 12 to 18 sinks and hclk 59 leaves.
 
-======================== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
-Tree setting             Tree   Tree   Route  Route  ECO    ECO    Hold   Setup  Skew   Insert Slew
-                         func   shift  func   shift  func   shift  cells  SS     FF     SS     SS
-======================== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
-release 1.0              3,055  219    2,211  2,027  1,993  200    9,705  52.7   31.9   281.8  53.1
-size 64, 100 um          2,954  276    2,059  1,551  1,547  349    8,736  62.7   36.1   296.9  58.0
-size 64                  2,885  154    2,111  1,974  1,812  222    9,158  31.0   37.5   277.2  58.4
-size 64, 100 um, BUFx8   2,777  200    2,251  1,945  1,522  237    8,932  53.3   25.9   277.4  56.6
-size 64, 100 um, BUFx4f  2,485  208    2,182  1,957  1,597  201    8,630  40.2   30.0   273.6  56.1
-======================== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+======================== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== =====
+Tree setting             Tree   Tree   Route  Route  ECO    ECO    Hold   Setup  Skew   Insert Slew   Tree
+                         func   shift  func   shift  func   shift  cells  SS     FF     SS     SS     mW
+======================== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== =====
+release 1.0              3,055  219    2,211  2,027  1,993  200    9,705  52.7   31.9   281.8  53.1   8.41
+size 64, 100 um          2,954  276    2,059  1,551  1,547  349    8,736  62.7   36.1   296.9  58.0   8.10
+size 64                  2,885  154    2,111  1,974  1,812  222    9,158  31.0   37.5   277.2  58.4   7.99
+size 64, 100 um, BUFx8   2,777  200    2,251  1,945  1,522  237    8,932  53.3   25.9   277.4  56.6   8.19
+size 64, 100 um, BUFx4f  2,485  208    2,182  1,957  1,597  201    8,630  40.2   30.0   273.6  56.1   8.03
+======================== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== =====
 
 Hold cells are the stage reports' counts, setup is the ECO stage's
 functional WNS at SS, skew the worst of both modes at FF, insertion the
 worst rx or core tree at SS and slew the worst tree pin at SS in both
-modes (ps). Every trial passed ``make clock-report`` and ``make
+modes (ps). Tree power is taken as in the next section. Every trial passed ``make clock-report`` and ``make
 clock-slew`` in both modes at SS, TT and FF. The slew aim, not the
 cluster size, bounds the leaves: with size 64 the core leaves came out at
 36 to 42 registers behind BUFx6f or BUFx8 and at about 26 behind BUFx4f.
 The rx trees got smaller leaves than before with ``-sink_clustering_size``
-set, and up to 27 ps of spread as built.
+set, and up to 27 ps of spread as built. With BUFx4f leaves, a size of
+63 or a diameter of 99 um gave a layout identical to the last row, so
+neither limit binds there.
 
 Every setting saved 547 to 1,075 hold cells, but the savings come and go
 from stage to stage and class to class, and the leaf count does not
-predict them (the last row has the most leaves and the fewest cells). We
-read them as a few percent of noise on top of a small gain, and setup
-moves by 30 ps between settings for the same reason. The last row is
-kept: it has the fewest hold cells and the lowest tree power, and its
-setup stays above 34 ps.
+predict them (the last row has the most leaves and the fewest cells).
+Setup also moves by 30 ps between settings. So part of each saving is
+likely the repairs falling differently, and we cannot say how much. The last row is
+kept. It has the fewest hold cells, its tree draws 8.03 mW against
+7.99 mW to 8.19 mW for the other settings, and its setup stays above
+34 ps.
 
 Tree buffer sizes and power
 ---------------------------
@@ -154,8 +158,9 @@ the upsizing loop moved one of them (the SRAM leaf above). Most of the
 power is the leaves' switching of register clock pins and wire, which no
 buffer size changes. Stepping every buffer of the routed release layout
 down to the weakest size that keeps it under 60 ps at SS, with the wires
-left as they were, gives 7.77 mW, but core_clk's skew at SS then grows from 27 ps to
-67 ps, so the sizes must be chosen while the tree is built and balanced.
+left as they were, gives 7.77 mW, but core_clk's skew at SS then grows
+from 27 ps to 67 ps, so the sizes must be chosen while the tree is built
+and balanced.
 BUFx4f leaves do that and save 0.38 mW (4.5% of the tree). The slew loop
 moved none of them.
 
@@ -185,9 +190,9 @@ Only those two steps ran, so the run ends SIGNOFF PARTIAL by design.
 Not checked
 -----------
 
-- Each setting ran once. The flow is repeatable, but no other placement
-  was tried, so the spread between settings was not separated from their
-  effect.
+- Each setting ran once. The flow is repeatable, and the two small
+  changes tried (size 63, 99 um) did not change the layout at all, so the
+  spread between settings was not separated from their effect.
 - The hold-cell classes come from a walk of the netlist, not from timing
   paths. A chain that feeds logic with several starts is counted once,
   under the first class that matches.
