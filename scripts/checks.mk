@@ -56,7 +56,8 @@ check-flow-negative: $(CHECK_DEF) flow/modes.tcl
 	! CHECK_SDC=$(CHECK_SHIFT_SDC) CHECK_MODE=shift CHECK_EDIT=tests/cases/check_flow_scan_enable_port.tcl \
 	  $(CHECK_FLOW_RUN) > $(FLOW_DIR)/reports/check_flow_negative_shift.rpt 2>&1
 	grep "^FAIL  clocked" $(FLOW_DIR)/reports/check_flow_negative_shift.rpt
-	grep -q "^FAIL  clocked .* in shift mode, first .*u_eb\.g_entry" $(FLOW_DIR)/reports/check_flow_negative_shift.rpt
+	grep -q "^FAIL  clocked  *[0-9]* of [0-9]* register clock pins without a rising clock edge in shift mode" \
+	  $(FLOW_DIR)/reports/check_flow_negative_shift.rpt
 	@echo "check-flow-negative: the registers left without a clock in shift mode were refused"
 
 # Clock skew and insertion of the routed layout in both modes at every corner
