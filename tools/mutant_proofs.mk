@@ -30,7 +30,7 @@ mutant-proof-rst-sync-negative:
 	test $$status -eq 1
 	@echo "mutant-proof-rst-sync-negative: the synchronizer without its asynchronous clear was found unequal"
 
-# Mutant 102 by equivalence behind a legal core reset. It ends without an answer (exit 2), so the
+# Mutant 100 (102 at release 1.0) by equivalence behind a legal core reset. It ends without an answer (exit 2), so the
 # proof in formal/ stands in; the target is kept to repeat the attempt.
 mutant-eqcheck-delay-line:
 	$(MUTANT_PROOF) $(MUTANT_PROOF_DIR)/delay_line tools/delay_line_mutant.eq.yaml delay_line_legal_reset \
