@@ -1,4 +1,4 @@
-# Delay line against the copy that formal.mk makes of it with the mutation of sign-off mutant 102
+# Delay line against the copy that formal.mk makes of it with the mutation of sign-off mutant 100 (102 at release 1.0)
 # (proof), and against one with its write pointer unreset, whose outputs must differ (negative)
 [tasks]
 proof

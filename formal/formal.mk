@@ -34,7 +34,7 @@ formal:
 	echo "formal: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Delay line against sign-off mutant 102, whose in_ready_history keeps shifting during reset, under
+# Delay line against sign-off mutant 100 (102 at release 1.0), whose in_ready_history keeps shifting during reset, under
 # core resets of legal length (delay_line_mutant.sby). Both copies come from rtl/ through the seds of
 # tests/cases at run time. The proof must PASS, and the copy whose write pointer keeps its value
 # through reset must FAIL on outputs_agree. The copies take the clock gates' enables onto their
