@@ -30,8 +30,19 @@ check_overflow "global route"
 # the routes eat into it, and with scan_en at 0 in the functional mode.
 estimate_parasitics -global_routing
 puts $report [format "%-48s %9.1f ps" "WNS setup, func, global route" [sta::worst_slack -max]]
-set cells_before [count_cells]
 global_route -start_incremental
+
+# Slew on the global routes, with scan_en free
+# The tree stage buffers the scan enable tree on placement estimates, and
+# one of its inverters, with 22 scan flops behind it, reached 429 ps at SS
+# on the routed wires against the 320 ps limit.
+unset_case_analysis [get_ports scan_en]
+set cells_before [count_cells]
+repair_design -slew_margin 10
+puts $report [format "%-48s %9d" "cells added for slew, scan_en free" [expr {[count_cells] - $cells_before}]]
+set_case_analysis 0 [get_ports scan_en]
+
+set cells_before [count_cells]
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup
 }
