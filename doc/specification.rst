@@ -188,6 +188,14 @@ ahead, whether its buffer holds the next two and the next four blocks,
 whether the pair at its read pointer starts with its registered frame
 start, and how many words it holds.
 
+Each entry of the read buffer, the unpack register, the carry block, the
+frame-start register and the read pointer load on a small share of
+cycles, so each sits behind a clock gate opened by its own load enable
+(seven gates a lane). The frame-start and read-pointer gates also open
+during reset, so that the synchronous reset still lands. The gather and
+extra registers load on half or more of the cycles and stay on the free
+clock.
+
 The read parity of every block pair is checked at the unpack register; a
 mismatch is counted. A load from the aligner keeps what a waiting lane
 has already fetched from its frame start; a lane that was not positioned
@@ -437,6 +445,14 @@ counters travel the other way by the same handshake: the core loads a
 snapshot register and toggles, and the hclk side copies it. Counters are
 32 bits, wrap around, and count in the core domain.
 
+Nearly every register of the block holds its value for long stretches,
+so each configuration, bundle, shadow, counter and snapshot word sits
+behind a clock gate of its own (104 gates), opened by the word's write,
+the handshake that loads it or the counter's event. A gate whose
+registers take a synchronous reset also opens during reset. The bus
+address, the response and interrupt flags, the handshake toggles and
+their synchronizers and the event registers stay on the free clock.
+
 Clocks
 ------
 
@@ -477,7 +493,7 @@ Cell (SS)                 Registers    Clock-to-output   Hold requirement
 ``SDFHx1`` RVT            22,536       13.6 ps           14.2 ps (SE)
 ``SDFHx1..x3`` LVT        28           8.5 ps            10.2 ps
 ``DFFASRHQNx1`` RVT, SLVT 10           13.8 ps           13.2 ps
-``ICGx2`` RVT (GCLK)      48 gates     11.9 ps           5.6 ps (ENA)
+``ICGx2`` RVT (GCLK)      180 gates    11.9 ps           5.6 ps (ENA)
 ========================= ============ ================= ===================
 
 At 70 ps the RVT scan flop already grows by 15.0 ps in clock-to-output and
@@ -486,9 +502,10 @@ clock edge and give no bound. The SRAM views are flat over their whole
 characterized clock slew, 9 to 227 ps (clock-to-output 218 ps, setup and
 hold 50 ps), so they give no bound either. The cell tables reach 320 ps.
 
-The tree stage meets the limit with room for the extraction. It hangs each
-SRAM on a leaf of its own, since two SRAM clock pins (50 fF) on one leaf
-slowed it to 66 ps at SS behind a BUFx16f. Every clock port drives one
+The tree stage meets the limit with room for the extraction. Each
+SRAM clock pin has a BUFx16f of its own (SRAM hold, below), since two
+SRAM clock pins (50 fF) on one leaf slowed it to 66 ps at SS behind a
+BUFx16f. Every clock port drives one
 buffer beside its pin, so that the port's driver never sees the wire to a
 distant root (70 ps at SS on core_clk once). Every tree buffer that drives
 an edge over 60 ps at SS, by the stage's own estimate, is moved to the next
@@ -521,8 +538,8 @@ In shift mode the flow holds ``scan_en`` at 1 on the scan flops' own SE
 pins instead of on the port, and leaves the clock gates' test pin free.
 The gate's Liberty has its rising clock arc without a condition, beside a
 falling arc for "ENA + !ENA * SE". OpenROAD's timer drops the unconditioned
-arc once that condition is true, and with the test pin at 1 the 6,624
-registers behind the 48 gates would get no rising edge. The gates' own
+arc once that condition is true, and with the test pin at 1 the 14,333
+registers behind the 180 gates would get no rising edge. The gates' own
 checks on the test pin are left out, since ``scan_en`` does not move during
 the shift. Sign-off keeps ``scan_en`` on the port, as the shift constraints
 set it.
