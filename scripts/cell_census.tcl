@@ -241,7 +241,7 @@ foreach name $insts {
     set kind scan_enable
   } elseif {[regexp {^(input|output)[0-9]+$} $name] && [is_buffer $name]} {
     set kind port_buffers
-  } elseif {[string match clkbuf_* $name]} {
+  } elseif {[string match clkbuf_* $name] || [regexp {^sram_clk[0-9]+$} $name]} {
     set kind clock_tree
   } elseif {[regexp {^(rx_clk[0-3]|core_clk|hclk)_pad[0-9_]*$} $name]} {
     set kind root_pads
