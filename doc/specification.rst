@@ -820,8 +820,11 @@ used 95% of what the detailed router can fill on the signed-off layout
 utilization, that gcell is full between 50.8% and 52.4%. A netlist under
 the ceiling is therefore no proof of a clean route, and the route stage
 still stops on any gcell over capacity. ``make floorplan-negative`` gives
-the floorplan a netlist whose smallest flops and inverters are sized up, to
-53.1% of the L, and requires it to stop.
+the floorplan a netlist whose smallest flops and inverters, and its most
+common complex gates, are sized up, to 53.7% of the L at the gated
+netlist of release 1.1 (48.2%), and requires it to stop. The netlist with
+the clock gates is smaller, and the sizing of release 1.0 reached only
+51.5% on it.
 
 Test
 ----
