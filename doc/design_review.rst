@@ -249,3 +249,75 @@ the run records give the figures.
      - The hand-off views were written but not read back. A check of each view found the shift-mode SDC written into a mode that is never timed, so none of its 1,882 port budgets counted from a register and the worst port hold read -203 ps
      - ``make handoff`` reads every view back in a fresh session and fails where one is wrong: GDS checksum, abstract size and pin edges, SPEF annotation, each timing model against the flat block at its corner (2 ps bound), each mode's SDC. The shift SDC is written after ``set_mode shift``
      - ``make handoff``, ``make handoff-check-negative``; run record *Hand-off checks*
+
+Area and power recovery
+-----------------------
+
+A reading of release 1.0 for its area and power found the cases below.
+Each was measured on the release layout before it was changed, and each
+fix was judged in both modes through the ECO stage. The figures before
+come from the census of the release build (run record *Where the cells
+and the power go*), those after from the integration build of release
+1.1 at commit c9ec0c1, whose sign-off slack, electrical, power, clock and
+IR checks passed (run record *Where the cells and the power go*, release
+1.1 column).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R-1
+     - medium
+     - The flow's shift passes held ``scan_en`` at 1 on its port, and so the test enable of every clock gate. The gate's rising clock arc has no condition beside a falling arc for "ENA + !ENA * SE", and OpenROAD's timer drops the unconditioned arc once that condition holds: on the release layout it found 6,624 unconstrained endpoints behind the 48 gates in shift mode, which sign-off times. The place-and-route tool's own timer kept the arc, so the release's repairs did see those registers
+     - The flow holds ``scan_en`` at 1 on the scan flops' SE pins in shift mode and leaves the gates' test pin free. The flow check asks that every register clock pin takes a rising edge in each mode
+     - ``make check-flow`` (both modes) and ``check-flow-negative`` (scan_en on the port again: 14,333 of 22,472 registers refused on the gated netlist); run record *Clock gates in shift mode, and hold repair by stage*
+   * - R-2
+     - medium
+     - Asked for a margin, hold repair also padded ends that already met it. The ECO stage added 1,993 cells in functional mode for one end 0.14 ps short of 5 ps, and the routing stage's shift pass 2,027 cells with its worst end at +6.7 ps against 8 ps. The functional passes freed ``scan_en`` and padded the scan inputs that the shift passes repair again
+     - The routing and ECO stages repair only the ends that their view shows short (the margin goes on the clocks' hold uncertainty for the repair). Functional passes hold ``scan_en`` at 0, since the scan inputs' hold arc has no condition and they are timed there all the same. Each stage reports hold and cells per mode and ``scan_en`` setting
+     - flow reports of the three stages; specification, Hold margins
+   * - R-3
+     - high
+     - 5,071 hold cells padded scan inputs, half of all hold cells. The row snake stitched neighbours on different leaves at about half the links, and the placer puts the same bit of the 48 entry banks side by side, each bank behind its own clock gate
+     - The chains are reordered down the clock tree after it is built, leaf by leaf, with the same registers, ends, ports and lengths. Links between leaves fell from about 10,450 to 1,206 and scan-input hold cells to 66
+     - ``make sim-scan``, ``check-flow`` and ``check-floorplan`` on the reordered chains; run record *Scan chain order run*
+   * - R-4
+     - medium
+     - 3,315 hold cells sat in the cones that end at SRAM inputs, whose typical-only view asks 50 ps of hold, with the SRAMs clocked with the registers beside them
+     - Each SRAM clock pin has a BUFx16f of its own fed from the tree net two levels above its leaf, about 41 ps earlier at SS and 24 ps at FF, within the 80 ps skew limit at every corner. The rest is covered by delay cells
+     - ``make clock-report`` (skew and insertion, both modes, three corners); run record *SRAM hold and delay cells*; specification, SRAM hold
+   * - R-5
+     - low
+     - The flow's don't-use list, the platform's, barred the kit's delay cells HB1xp67 to HB4xp67 with every other ``xp`` cell
+     - Each stage frees the four delay cells for its hold repair only. At FF they give 1.5 to 2 times a BUFx2's delay for their area, and the router reached every pin with 0 DRC markers
+     - run record *SRAM hold and delay cells*; specification, Delay cells
+   * - R-6
+     - low
+     - The tree's leaves were BUFx6f, and most of the tree's 8.4 mW is in its leaves. No tree pin came within 11.9 ps of the slew limit
+     - BUFx4f leaves of up to 64 registers within 100 um, with the slew loop moving any slow leaf up. Tree power 8.03 mW against 8.41 mW from the same placement
+     - ``make clock-slew`` and ``clock-report``; run record *Local skew and the tree's buffers*
+   * - R-7
+     - high
+     - Outside the elastic buffers no register was behind a clock gate, yet the register clock pins drew 19.9 mW of the cells' 37.4 mW. 3,120 of the register block's 3,127 registers never changed on the workload, and the delay line's read buffer, unpack, carry, frame-start and read-pointer registers loaded on 0 to 11% of its cycles
+     - 104 gates in the register block and seven a lane in the delay line, each opened by its word's own load enable (and by reset where the word has one), test enable on ``scan_en``. The gather and extra registers, which load on half or more of the cycles, stay on the free clock. The cells' power fell to 26.5 mW
+     - locked bench, ``make equivalence`` and ``equivalence-placed``, sign-off's mutant check; ``make mutant-proofs``; run records *Register block clock gating* and *Clock gating of held registers*
+   * - R-8
+     - medium
+     - On the gated layout an inverter of the scan enable tree, INVx1 with 22 scan flops behind it since placement, reached 429 ps at SS on the routed wires against the 320 ps limit. The tree stage repairs slew on placement estimates only
+     - The routing stage repairs slew on the global routes with ``scan_en`` free and a 10% margin (14 cells)
+     - sign-off electrical
+   * - R-9
+     - low
+     - The hand-off models and OpenSTA differed by up to 17 ps on the AHB-Lite output ports, on cells with state-dependent arcs (OA332x1, AO32x1)
+     - Both timers take the same arc, the worst over the conditions, since no condition holds on that path. The difference is the place-and-route tool's delay for inputs on one net that switch together; cell simulation puts the truth between the two timers, and the models stay as written. The integration notes say so
+     - ``make handoff-check``; ``make handoff-check-open-timer`` (outside make handoff, fails at 17 ps as listed); run record *Hand-off checks*
+   * - R-10
+     - medium
+     - The gated RTL gives sign-off's mutant check a new draw, with three survivors that the released bench does not catch: 4 (a delay-line ``fs_plus2`` bit stuck at 0), 7 (a shadow gate's test enable stuck at 1) and 108 (an aligner select stuck at 0)
+     - None in this job: the bench stays as released. The check passes (27 of 30 and 18 of 20; 26 of 30 by the design's own bench, against 85%), and the survivors are listed as pending
+     - signoff/pending ``bench_mutants``
