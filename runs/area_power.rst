@@ -41,21 +41,21 @@ Tree, root pad and port cells are told apart by their names (``clkbuf_*``,
 ==================================== ========= ======= =========== ========
 Kind                                 Cells 1.0 mW 1.0  Cells after mW after
 ==================================== ========= ======= =========== ========
-Registers                            22,460    22.659
-of which clock pins (estimate below)           19.892
-Logic from synthesis                 40,422    2.990
-Hold cells                           9,778     0.810
-Placement and setup buffering        4,761     2.219
-Scan enable tree                     1,433     0.000
-Clock tree buffers                   1,170     8.354
-Port buffers                         933       0.246
-Slew and capacitance repair          118       0.091
-Clock gates of the elastic buffers   48        0.025
-Clock root pads and padding strings  22        0.050
-Placed cells, cells' power           81,145    37.444
-SRAMs, Liberty power alone           12        36.271
-Taps and end caps (not counted)      9,233
-Fill and decap (not counted)         598,694
+Registers                            22,460    22.659  22,460      14.662
+of which clock pins (estimate below)           19.892              11.867
+Logic from synthesis                 40,422    2.990   34,193      3.053
+Hold cells                           9,778     0.810   2,390       0.274
+Placement and setup buffering        4,761     2.219   4,339       1.971
+Scan enable tree                     1,433     0.000   1,348       0.000
+Clock tree buffers                   1,170     8.354   1,878       6.165
+Port buffers                         933       0.246   931         0.200
+Slew and capacitance repair          118       0.091   95          0.035
+Clock gates (RTL)                    48        0.025   180         0.098
+Clock root pads and padding strings  22        0.050   32          0.069
+Placed cells, cells' power           81,145    37.444  67,846      26.527
+SRAMs, Liberty power alone           12        36.271  12          36.264
+Taps and end caps (not counted)      9,233             9,233
+Fill and decap (not counted)         598,694           643,625
 ==================================== ========= ======= =========== ========
 
 All 5,675 cells named ``rebuffer`` in the final layout are already in
@@ -141,13 +141,13 @@ chains, 6,081 start at a register, 566 at a port and 467 at logic.
 ============================== ====== ====== ====== ======= ======= ====== ===========
 Endpoint class                 Chains Cells  6_cts  7_route 7_1_eco mW     Cells after
 ============================== ====== ====== ====== ======= ======= ====== ===========
-Scan input (SI)                5,013  5,071  79     3,174   1,818   0.078
-SRAM input                     1,229  3,315  2,691  395     229     0.520
-Register D from an input port  556    998    538    338     122     0.185
-Register D, same unit          314    389    36     330     23      0.028
-Register D, between units      1      2      1      0       1       0.000
-Reset synchronizer             1      3      2      1       0       0.000
-Output port                    0      0      0      0       0       0.000
+Scan input (SI)                5,013  5,071  79     3,174   1,818   0.078  85
+SRAM input                     1,229  3,315  2,691  395     229     0.520  881
+Register D from an input port  556    998    538    338     122     0.185  432
+Register D, same unit          314    389    36     330     23      0.028  990
+Register D, between units      1      2      1      0       1       0.000  1
+Reset synchronizer             1      3      2      1       0       0.000  1
+Output port                    0      0      0      0       0       0.000  0
 ============================== ====== ====== ====== ======= ======= ====== ===========
 
 The scan chains take half of the hold cells, nearly all of them in the
@@ -240,6 +240,44 @@ register block's gating and half the hold cells (33.4 mW), with 0.6 mW
 left for the error of these estimates and for what new gates add to the
 tree.
 
+Release 1.1
+-----------
+
+The "after" columns come from ``make census`` on the build of the
+``make signoff --record`` run on a clean checkout of commit df34431
+(runs/signoff.rst, ninth run), whose final DEF is byte for byte that of
+the integration build. The census passed on it, and its totals agree with
+sign-off's report (62.791 mW, of which 36.264 mW in the SRAMs).
+
+=================================== ============ ============ ===========
+Figure                              Release 1.0  Release 1.1  Target
+=================================== ============ ============ ===========
+Hold cells                          9,778        2,390        4,852
+Placed cells                        81,145       67,846       76,300
+Cells' power on the workload (TT)   37.444 mW    26.527 mW    34.0 mW
+Register clock pins                 19.892 mW    11.867 mW
+Clock network                       8.428 mW     6.332 mW
+Cell area                           13,899.4 um2 12,535.1 um2
+=================================== ============ ============ ===========
+
+The hold cells fell most at the scan inputs (5,071 to 85), because the
+chains now follow the clock tree, and at the SRAM inputs (3,315 to 881),
+because the SRAMs are clocked ahead of their registers and the delay
+cells give more delay per cell. The register-to-register class inside a
+unit grew from 389 to 990. Most of it lies in the register block and the
+lane front end, where gated and free registers now meet (570 and 454 hold
+cells in those units). The hold cells draw 0.274 mW.
+
+The register clock pins and the tree draw 8.1 mW less, since 7,709 more
+registers sit behind gates (14,333 of 22,460) and the tree's leaves are
+BUFx4f. The 180 gates draw 0.098 mW. The logic from synthesis shrank by
+6,229 cells, the hold muxes that the gates replace, and draws about as
+much as before. By the census's estimate, gating the rest of the quiet
+registers would save about 4.1 mW more, most of it in the delay line's
+gather and capture registers and in the monitors, whose load enables are
+high on half or more of the workload's cycles (run record *Clock gating
+of held registers*), so that estimate is an upper bound.
+
 Not checked
 -----------
 
@@ -250,6 +288,6 @@ Not checked
   activity, and the gate and enable costs are means, not placed trials.
 * A hold chain that starts at logic is placed in that logic's unit, so the
   same-unit and between-units split is approximate.
-* The census was run on the release 1.0 build only. ``make
-  census-negative`` shows it failing on a truncated power table, on a
+* The census was run on the release 1.0 build and on the release 1.1
+  record build. ``make census-negative`` shows it failing on a truncated power table, on a
   sign-off folder without reports and on a cell of no known kind.
