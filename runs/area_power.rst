@@ -264,11 +264,14 @@ The hold cells fell most at the scan inputs (5,071 to 85), because the
 chains now follow the clock tree, and at the SRAM inputs (3,315 to 881),
 because the SRAMs are clocked ahead of their registers and the delay
 cells give more delay per cell. The register-to-register class inside a
-unit grew from 389 to 990. Most of it lies in the register block and the
-lane front end, where gated and free registers now meet (570 and 454 hold
-cells in those units). The hold cells draw 0.274 mW.
+unit grew from 389 to 990. The register block alone has 570 hold cells
+now against none before. There the shadow registers take the core-side
+snapshot straight at D, without the hold mux that the gate replaced, and
+both sides run on the one scan clock in shift mode (run record *Register
+block clock gating*). Where the rest of the growth comes from was not
+traced. The hold cells draw 0.274 mW.
 
-The register clock pins and the tree draw 8.1 mW less, since 7,709 more
+The register clock pins and the clock network draw 10.1 mW less, since 7,709 more
 registers sit behind gates (14,333 of 22,460) and the tree's leaves are
 BUFx4f. The 180 gates draw 0.098 mW. The logic from synthesis shrank by
 6,229 cells, the hold muxes that the gates replace, and draws about as
