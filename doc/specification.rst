@@ -732,8 +732,11 @@ The plan estimated about 26,000 synthesized and 50,000 placed cells. The
 trial synthesis gave 61,173 cells at ``EB_DEPTH`` = 8 and 63,217 at 12,
 and the routed design held 77,930 to 79,853 cells at 12 before the ECO
 stage, with about 7,000 hold buffers and 1,150 clock buffers. The release
-layout holds 81,145 (63,710 synthesized), since the ECO stage on
-sign-off's extraction adds about 2,200 hold buffers. The delay lines (about 6,500 cells
+1.0 layout held 81,145 (63,710 synthesized), since the ECO stage on
+sign-off's extraction added about 2,200 hold buffers. Release 1.1 holds
+67,846 placed cells (57,946 synthesized). Its clock gates replace the
+hold muxes of the registers behind them, and its hold repair adds 2,390
+cells where release 1.0's added 9,778. The delay lines (about 6,500 cells
 a lane) and the register block (about 8,200) make most of the
 difference. ``EB_DEPTH`` is 12 although the count alone would call for 6,
 because the capacity alarm needs the entries (see the elastic buffer
@@ -768,6 +771,11 @@ candidates. The cells' power target of this release is therefore
 the hold cells' share, with 0.6 mW kept for the estimates' error and for
 what the new gates add to the tree. The SRAMs are outside the target,
 since their view is typical only and their power an estimate.
+
+Release 1.1 meets the target. On the layout of its record run the cells
+draw 26.5 mW on the workload, 11.9 mW of it in the register clock pins
+and 6.3 mW in the clock network, and the 2,390 hold cells 0.27 mW (run
+record *Where the cells and the power go*, release 1.1).
 
 RTL freeze
 ----------
