@@ -214,32 +214,36 @@ Supply
 pitch in both layers over the whole L. Signals use M1 to M7 only, so the
 top can route over the block on M8 and M9 only where it extends the
 block's own straps. The static IR drop inside the block, fed at its M9
-pins with the SRAMs at 3.0 mW (256x128) and 0.8 mW (256x32) and the logic
-at the workload's activity, is 1.70% (11.9 mV) per rail (eighth sign-off
-run). The specification allows 3% per rail in all, so the top's grid may
-drop at most 1.3% up to the block's M9 pins.
+pins with the SRAMs at their own Liberty power and the logic at the
+workload's activity, is 1.02% (7.1 mV) per rail (tenth sign-off run,
+release 1.1). The specification allows 3% per rail in all, so the top's
+grid may drop at most 2.0% up to the block's M9 pins. Release 1.0 read
+1.70%, with the SRAMs counted twice (below).
 
 SRAM power
 ----------
 
 The twelve SRAMs (eight 256x128 and four 256x32, three in each lane's
 delay line) have no power data of their own beyond the kit's typical
-view. Sign-off counts each one at its Liberty's figure for the workload
-(about 3.0 mW each, 36.3 mW in all, nearly all of it internal power) and
-adds the specification's estimate of 3.0 mW for each 256x128 and 0.8 mW
-for each 256x32 (27.2 mW in all) on top. Of the 100.9 mW that the block
-draws on the workload (eighth sign-off run), 63.5 mW is the SRAMs' share
-by that count. The
-figure is an estimate and most likely high, since the two parts overlap.
-The IR drop above is taken at that power.
+view. Sign-off counts each one at its Liberty's figure for the workload,
+about 3.0 mW each and 36.3 mW in all, nearly all of it internal power. Of
+the 62.8 mW that the block draws on the workload (tenth sign-off run),
+the cells draw 26.5 mW. The SRAM figure is an estimate, since the view is
+typical only, and the IR drop above is taken at that power.
+
+Release 1.0's figures (100.9 mW, IR 1.70%) added the specification's
+estimate of 3.0 mW for each 256x128 and 0.8 mW for each 256x32 (27.2 mW
+in all) on top of the Liberty figure. That counted the SRAMs twice, and
+the limits no longer add it.
 
 Clocks and port budgets
 -----------------------
 
 The six clock trees are built to one insertion target, so the registers
 of every domain see their clock at about the same delay from its pin:
-252 to 282 ps at SS, with 27.1 ps of skew in core_clk (eighth sign-off
-run). The timing models carry
+240 to 336 ps at SS, with 50.7 ps of skew in core_clk, whose twelve SRAMs
+are clocked ahead of the registers by about 40 ps (tenth sign-off run,
+``make clock-report``). The timing models carry
 the clock tree delay of each clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and the top balances its own clock tree to the
 demux against that figure.

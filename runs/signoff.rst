@@ -389,3 +389,47 @@ handoff-check-open-timer``, which differs by up to 20 ps on the AHB-Lite
 ports, run record *Hand-off checks*). The sign-off bench check took 63 to
 88 s for all its runs in these runs, on a machine with other jobs, over
 the 40 s that the sign-off command asks of them.
+
+Release 1.1: integration of the recovery
+----------------------------------------
+
+The flow and RTL changes of the area and power recovery were merged and
+built from synthesis to GDS, and ``signoff run signoff/tuff_fps.toml
+--only slack,electrical,power,clocks,ir`` ran on the result. The first
+such build, with every change but the routing stage's slew repair,
+failed electrical in both modes::
+
+  fail slew/func/SS: 299 pins over; worst g_lane[3].u_delay_line.ram_wdata_meta[15]$_DFF_P_/SE 0.4289 ns (at most 0.32)
+
+The 299 pins hang on one scan enable inverter, ``rebuffer2734`` (INVx1
+since placement, 22 scan flops behind it), which the tree stage's slew
+repair judged on placement estimates. The routing stage now repairs slew
+on the global routes with ``scan_en`` free (14 cells), and the next build
+(commit c9ec0c1) passed all five checks::
+
+  PASS  electrical   13 of 13 items passed, 398 s
+  PASS  slack        45 of 45 items passed, 399 s
+  PASS  power        8 of 8 items passed, 1120 s
+  PASS  clocks       25 of 25 items passed, 1312 s
+  PASS  ir           2 of 2 items passed, 1384 s
+  figures: power_mw=62.791 period_ns=0.94118 setup_slack_ns=0.067373 hold_slack_ns=0.008464
+
+Ninth run: release 1.1 candidate, with the record renewed
+--------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
+df34431, with an empty build folder and an empty HOME. Its final DEF is
+byte for byte that of the integration build above. It took 63 minutes
+and ended with exit 0::
+
+  SIGNOFF PASS tuff_fps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record was written to runs/signoff.csv and committed as 6c7ea07.
+Against release 1.0's record, setup rose from 52.8 to 67.4 ps, hold fell
+from 12.0 to 8.5 ps (func, FF), power from 100.9 to 62.8 mW (27.2 mW of
+it the SRAM addition that the limits dropped), cell area from 13,899.4 to
+12,535.1 um2 and synthesized cells from 63,710 to 57,946. Every project
+check in the run passed. The mutant check, on the new draw of the gated
+RTL, caught 27 of 30 (26 by the design's own bench) and 18 of 20 in
+control logic, and its survivors are 4, 7, 14, 100 and 108 (signoff/pending
+``bench_mutants``; 14 and 100 are answered by ``make mutant-proofs``).
