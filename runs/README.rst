@@ -168,6 +168,96 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (release bars)
+   * - 16
+     - census of release 1.0's layout (cells, power, hold cells by class)
+     - 12
+     - 52.8
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 47,057
+     - area_power.rst
+   * - 17
+     - routed, GDS: shift-mode gates timed, hold repaired only where short
+     - 12
+     - 49.6
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 47,057
+     - shift_gates.rst
+   * - 18
+     - routed, GDS: scan chains reordered down the tree
+     - 12
+     - 64.8
+     - 0
+     - 12.4
+     - 0
+     - 0
+     - 47,057
+     - scan_order.rst
+   * - 19
+     - routed, GDS: SRAM clock offset and delay cells (electrical failed)
+     - 12
+     - 41.3
+     - 0
+     - 12.4
+     - 0
+     - 0
+     - 47,057
+     - sram_hold.rst
+   * - 20
+     - routed, GDS: BUFx4f leaves, 64 registers within 100 um
+     - 12
+     - 49.2
+     - 0
+     - 11.0
+     - 0
+     - 0
+     - 47,057
+     - local_skew.rst
+   * - 21
+     - routed, GDS: delay-line clock gates
+     - 12
+     - 40.0
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - 47,057
+     - clock_gating.rst
+   * - 22
+     - routed, GDS: register-block clock gates
+     - 12
+     - 71.5
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - 47,057
+     - register_gating.rst
+   * - 23
+     - sign-off slack, electrical, power, clocks, IR on the merged recovery
+     - 12
+     - 67.4
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (integration of the recovery)
+   * - 24
+     - sign-off, make signoff --record on the release 1.1 candidate
+     - 12
+     - 67.4
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (ninth run)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with
@@ -176,3 +266,10 @@ slack and electrical rules read 96.6 ps of setup and 5.4 ps of hold.
 Run 10's slack is that of the sign-off command's slack check on its
 layout, and run 11's that of its slack check on the layout of commit
 686178a, whose ECO stage repairs hold on the same extraction.
+
+Runs 17 to 22 each tried one change of the area and power recovery on its
+own, from release 1.0's placement (17 to 20) or from a new synthesis of
+the gated RTL (21 and 22), and read their slack from the sign-off
+command's slack check on the layout. Runs 17 and 22 take hold from the
+same check. Run 19 failed the electrical check on one scan enable net,
+which run 23 met by repairing slew on the global routes.
