@@ -269,7 +269,6 @@ layout, and run 11's that of its slack check on the layout of commit
 
 Runs 17 to 22 each tried one change of the area and power recovery on its
 own, from release 1.0's placement (17 to 20) or from a new synthesis of
-the gated RTL (21 and 22), and read their slack from the sign-off
-command's slack check on the layout. Runs 17 and 22 take hold from the
-same check. Run 19 failed the electrical check on one scan enable net,
+the gated RTL (21 and 22), and read setup and hold from the sign-off
+command's slack check on the layout. Run 19 failed the electrical check on one scan enable net,
 which run 23 met by repairing slew on the global routes.
