@@ -158,13 +158,15 @@ same netlist. The two reads pick different registers, and the pessimism
 removed on the clock path that a port's register shares with the
 reference register differs with the pick. On the path to
 ``dmx0_data[131]``, for example, 18.7 ps is removed with the hand-off
-SDC's register and 27.0 ps with the fresh read's. The largest difference
-is 9.27 ps in functional mode and 39.90 ps in shift mode. In shift mode
-the worst port hold slack is 11.52 ps with the hand-off SDC and 3.48 ps
-with the block's own constraints. A top that times the block flat with
-the hand-off SDC can therefore read hold at the ports up to 8 ps better
-than a fresh read of the block's own constraints would. This is still
-open.
+SDC's register and 27.0 ps with the fresh read's. On release 1.1
+(``make handoff`` on commit 6c7ea07) the largest difference is 26.4 ps in
+functional mode and 25.2 ps in shift mode, both on the setup of a
+``scan_out`` port. The worst port hold slack is 8.02 ps with the hand-off
+SDC and 8.35 ps with the block's own constraints in functional mode, and
+9.55 ps and 9.09 ps in shift mode. A top that times the block flat with
+the hand-off SDC can therefore read hold at the ports up to 0.5 ps better
+than a fresh read of the block's own constraints would. The pick of the
+reference register stays open.
 
 The functional and shift SDCs set loads on ports ``VDD`` and ``VSS``,
 which the final netlist does not have (two warnings when read).
@@ -267,12 +269,13 @@ every arc of the model, and the top would read hold at the ports better
 than it is. Exceptions with ``-through`` or ``-to`` are left out of the
 models, which can only make them tighter.
 
-Hold at the ports is the tightest port timing. On the release layout the
-worst port hold at FF is 18.0 ps in functional mode and 22.5 ps in shift
-mode (``make handoff`` on commit 63bbd31, the block's own constraints).
-The worst are the lane inputs (``rx3_data[9]`` in functional mode) and,
-in shift mode, ``scan_in[12]``, which count from a minimum input delay of
-0 ps. The top must deliver them no earlier than that after the clock at
+Hold at the ports is the tightest port timing. On the release 1.1
+layout the worst port hold at FF is 8.35 ps in functional mode and
+9.09 ps in shift mode (``make handoff`` on commit 6c7ea07, the block's own
+constraints). The worst are the lane inputs, ``rx2_data[125]`` in
+functional mode and ``rx1_data[70]`` in shift mode, which count from a
+minimum input delay of 0 ps. Release 1.0 had 18.0 ps and 22.5 ps, since
+its hold repair padded every end near the margin. The top must deliver them no earlier than that after the clock at
 the block's registers.
 
 Modes
