@@ -376,3 +376,24 @@ repair (flow report of the ECO stage) against sign-off's 12.0 ps, so the
 release's hold does not rest on timing each input alone. Not checked: the
 tied states of every cell kind, corner and load, and whether the flow's
 own hold repair pads paths for the estimate's overshoot.
+
+Release 1.1
+-----------
+
+``make handoff`` on the clean checkout of commit 6c7ea07 (the tenth
+sign-off run's build), with an empty HOME, took 10 minutes and ended with
+exit 0. Every view passed its check and the trial routed every pin::
+
+  PASS  late SS                  321 checks, largest difference 1.41 ps (hrdata[31] hclk), most optimistic -0.00 ps, bound 2.0
+  largest difference at SS: 1.41 ps over 1866 port checks
+  largest difference at TT: 0.78 ps over 1866 port checks
+  largest difference at FF: 0.92 ps over 1866 port checks
+  NOTE  hold func                worst hold slack of the ports 8.02 ps hand-off, 8.35 ps own
+  NOTE  hold shift               worst hold slack of the ports 9.55 ps hand-off, 9.09 ps own
+  HANDOFF CHECK PASS
+  total           947        0      0        0
+  TOP TRIAL PASS
+
+The GDS copy's SHA-256 is ed8ab5fe...f07bb697, equal to the file that
+sign-off judged. ``make handoff-check-open-timer`` was not run on this
+release.
