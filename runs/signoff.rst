@@ -433,3 +433,49 @@ check in the run passed. The mutant check, on the new draw of the gated
 RTL, caught 27 of 30 (26 by the design's own bench) and 18 of 20 in
 control logic, and its survivors are 4, 7, 14, 100 and 108 (signoff/pending
 ``bench_mutants``; 14 and 100 are answered by ``make mutant-proofs``).
+
+Tenth run: release 1.1
+----------------------
+
+``make signoff`` on a fresh clone of commit 6c7ea07 (the ninth run's code
+with the renewed record), with an empty build folder and an empty HOME.
+Synthesis and the layout repeated the ninth run exactly (the same final
+DEF, byte for byte), and every recorded figure was compared::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tuff_fps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures: setup slack 67.4 ps at SS (func) and 5,836 ps (shift), hold
+slack 8.5 ps (func) and 9.2 ps (shift) at FF, clock skew 30.6 ps, clock
+latency 305 ps, clock slew at TT 38.6 ps, port skew 15.7 ps, power
+62.8 mW on the workload (36.3 mW of it in the SRAMs), IR drop 1.02%
+(7.1 mV), 67,846 placed cells (57,946 synthesized), 12,535.1 um2 of
+cells, no router or DRC violation, coverage 98.8% of lines and 98.4% of
+branches by the design's own bench alone, mutants 90% of the draw (86.7%
+by the design's own bench) and 90% of the control draw.
+
+The whole target took 58 minutes and ended with exit 0. The project's
+own checks in it all passed:
+
+================= ===========================================================
+Check             Result
+================= ===========================================================
+clock-report      PASS in both modes at SS, TT and FF; worst skew 60.3 ps
+                  (scan_clk, SS), insertion 336.4 ps at SS (rx_clk0)
+clock-slew        PASS in both modes at SS, TT and FF; worst pin 55.7 ps at
+                  SS against 65 ps
+gray-report       PASS, worst bit 208.4 ps, worst bit-to-bit skew 37.9 ps
+slvt-share        PASS, 1.92% of 67,846 logic cells
+check-floorplan   PASS, every pin on its edge, 16 chains
+sim-four-state    PASS, synthesized netlist from an unknown power-up, and
+                  final netlist with the test pins low from power-up
+sim-scan          PASS, 16 chains flushed
+================= ===========================================================
+
+This run signs release 1.1 off. ``make handoff`` on the same checkout
+passed (run record *Hand-off checks*, release 1.1), and ``make ci`` passed
+on a clean checkout of the same commit with an empty HOME (16 minutes,
+exit 0). Note that the hold slack is 3.5 ps less than release 1.0's,
+since hold repair now pads only the ends short of its margin, and that
+the latest clock pin (336.4 ps, rx_clk0 at SS) lies 13.6 ps under the
+insertion limit, against 68 ps at release 1.0.
