@@ -268,6 +268,16 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (tenth run)
+   * - 26
+     - sign-off, --release on the release 1.1 build: SIGNOFF PASS
+     - 12
+     - 67.4
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (release bars on the release 1.1 build)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with

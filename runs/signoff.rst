@@ -479,3 +479,27 @@ exit 0). Note that the hold slack is 3.5 ps less than release 1.0's,
 since hold repair now pads only the ends short of its margin, and that
 the latest clock pin (336.4 ps, rx_clk0 at SS) lies 13.6 ps under the
 insertion limit, against 68 ps at release 1.0.
+
+Release bars on the release 1.1 build
+-------------------------------------
+
+``signoff run signoff/tuff_fps.toml --release --out build/signoff_release``
+ran on the build folder of the tenth run (commit 6c7ea07), with an empty
+HOME. It took 43 minutes and ended with exit 0::
+
+  PASS  mutants      2 of 2 items passed, 2322 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tuff_fps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It refused nothing. At a release the extra bench no longer counts, so
+mutant 17 (lane 1's ``omf_changed`` inverted, which only multiframe_lock
+catches) joins the survivors 4, 7, 14, 100 and 108, and the mutant bars
+are met by the design's own bench alone: 26 of 30 (86.7%, against 85%)
+and 18 of 20 in control logic (90%, against 70%). Coverage is judged on
+the design's own bench (98.8% of lines, 98.4% of branches). The sign-off
+command does not judge the project's own pending rows, which stay open as
+signoff/pending lists them.
+
+Not checked in these runs: the off-list bench targets ``make -C tb
+covered`` and ``multiframe``, multiframe_lock at gate level, and the
+hand-off models in OpenSTA (``make handoff-check-open-timer``).
