@@ -174,8 +174,9 @@ Checks
   ``outputs_agree``. The proof's copies of the delay line take the gates'
   enables onto their registers, which is what a gate does with scan_en
   low.
-- ``make mutant-eqcheck-delay-line`` was run with a 120 s budget only. It
-  elaborates and ends without an answer, as it did before.
+- The equivalence attempt on the delay-line mutant (tools/mutant_proofs.mk,
+  outside CI) was run with a 120 s budget only. It elaborates and ends
+  without an answer, as it did before.
 
 Not run on the trial: the whole ``make signoff``, gate-level simulation,
 ``make ci`` as a whole, the four-state and scan simulations, and
