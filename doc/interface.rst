@@ -181,6 +181,66 @@ Commands are standing: the value in ``COMMAND`` stays in force until it
 is overwritten. A manual switch that a higher request overrides applies
 again when that request clears.
 
+Freeze
+~~~~~~
+
+Freeze (``COMMAND`` = 5) holds the selection where it is. It is present
+from release 1.2; release 1.1 takes the value 5 as no command. Freeze
+stands in the core from the core clock edge on which the core takes the
+command (the end of the configuration transfer, ``SYNC_STATUS[0]``)
+until the edge on which it takes the next one. While it stands, the
+selection does not change for any request, so a switch that is not yet
+made when Freeze takes effect is not made. A selected group that fails
+stays selected, with valid low, as when no joined group is available.
+
+Freeze is not a request. The hold-off filters and the conditions in force
+run as without it, and the request in force (``STATUS[10:8]``) and the
+wait to restore are computed as with no command, from the selection that
+is actually held. No other selection is kept in the background. Two
+examples, in revertive mode:
+
+* Working is selected and frozen. Working fails past its hold-off, so
+  ``STATUS[10:8]`` reads 4 (signal fail on working) while working stays
+  selected with valid low. When the fail clears, the request returns to
+  none and no wait to restore starts, because protection was never
+  selected. Lifting Freeze then moves nothing.
+* Protection is selected and frozen. Working fails and recovers, and the
+  wait to restore starts as usual (request 7). If it expires while Freeze
+  stands, protection stays selected and the request returns to none. When
+  Freeze is lifted, the selection returns to working at once.
+
+When ``COMMAND`` is overwritten and the new value reaches the core, the
+selector acts on the request then in force under its usual rules: never
+to a group that is not joined, both output lanes in the same cycle, and
+between two joined groups with no block lost, repeated or reordered.
+``SWITCHES`` and ``INT_STATUS[0]`` count only real changes of the
+selection, so a request that Freeze holds back counts nothing, and
+neither does the command itself.
+
+A switch that the core makes on the same edge on which it takes Freeze
+stands, because the selector decided it from the request before Freeze.
+From the next edge on the selection holds. A write of Freeze while a
+condition changes can therefore find either group selected once the
+transfer ends; the group selected then is the one held.
+
+Freeze across resets follows from the reset rules below:
+
+=============== ================================================================
+Reset           Effect on Freeze
+=============== ================================================================
+``hresetn``     ``COMMAND`` returns to 0. The core takes no command once the
+                configuration is sent after the reset, and from then on the
+                selector acts on the request in force: frozen on protection
+                with no request in revertive mode, it returns to working at
+                once. Software must write Freeze again to keep the hold.
+``core_rst_n``  The core returns to working with no group joined. The register
+                file keeps 5 and sends it when the reset ends, long before any
+                group can join, so Freeze stands again and holds working. If
+                protection joins first, the output stays invalid until working
+                joins.
+both            Both return to reset, ``COMMAND`` reads 0 and nothing is held.
+=============== ================================================================
+
 Registers
 ---------
 
@@ -192,8 +252,8 @@ Offset  Name           Side Type Fields
 ======= ============== ==== ==== ==============================================================
 0x000   ID             hclk RO   0x4650_5301
 0x004   CONTROL        hclk RW   [0] REVERTIVE (reset 1), [1] SD_ENABLE (reset 1)
-0x008   COMMAND        hclk RW   [2:0] 0 none, 1 LO, 2 FS, 3 MS to protection, 4 MS to working;
-                                 5 to 7 act as none (reset 0)
+0x008   COMMAND        hclk RW   [2:0] 0 none, 1 LO, 2 FS, 3 MS to protection, 4 MS to working,
+                                 5 Freeze (release 1.2; none in 1.1); 6 and 7 act as none (reset 0)
 0x00C   HOLDOFF        hclk RW   [15:0] hold-off time in ticks (reset 0)
 0x010   WTR            hclk RW   [23:0] wait-to-restore time in ticks (reset 300,000)
 0x014   TICK           hclk RW   [23:0] core cycles per tick minus 1 (reset 1,062,499: 1 ms)

@@ -381,6 +381,21 @@ group that is not joined; a selected group that fails stays selected, with
 ``dmxM_valid`` low, until its hold-off expires and a joined group is
 available. Timers count ticks of a programmable prescaler.
 
+Freeze (``COMMAND`` = 5, present from release 1.2) holds the decision
+register. It enters the selector as one more term of the decision
+register's load condition and nowhere else. The request logic already
+takes the value 5 as no command, so the hold-off filters, the request in
+force and the wait-to-restore timer run as without a command, from the
+decision actually held. The wait to restore starts only while protection
+is selected because of the working group, so a working fail and recovery
+while frozen on working starts none, and lifting Freeze then moves
+nothing. The switch event register follows the decision register, so
+``SWITCHES`` and ``INT_STATUS[0]`` count only real changes. No register is
+added, which keeps the clock tree and placement of release 1.1 as they
+are (run record *ECO 1*). The release model (section Model checking) has
+no commands and lets the selection move to any joined group at any time,
+so a selection that Freeze holds is already one of its behaviours.
+
 The decision register sits at the inside corner and feeds twelve select
 registers, six along each notch edge, each serving 22 bits of its output
 lane's data. All twelve load on the same edge, so both output lanes change
