@@ -24,13 +24,18 @@ RTL_SOURCES = $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES)
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/tuff_fps.v
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/tuff_fps_func.sdc tools/synth.tcl tools/tools.mk
+# $(1) is the output folder, $(2) the sources in reading order
+define synthesize
 	@test -n "$(strip $(CELL_LIBS))" || { echo "no slow-corner Liberty under $(LIB_DIR)"; exit 1; }
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	EB_DEPTH=$(EB_DEPTH) THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_SOURCES="$(RTL_SOURCES)" \
-	  $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	rm -rf $(1)
+	mkdir -p $(1)
+	EB_DEPTH=$(EB_DEPTH) THREADS=$(THREADS) SYNTH_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_SOURCES="$(2)" \
+	  $(GATESYN) tools/synth.tcl 2>&1 | tee $(1)/synth.log
+endef
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/tuff_fps_func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(SYNTH_DIR),$(RTL_SOURCES))
 
 # Equivalence of the netlist with the RTL
 # The checker refuses inputs in its working folder and paths through links,
