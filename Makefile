@@ -12,6 +12,10 @@ include model/model.mk
 include formal/formal.mk
 include tools/mutant_proofs.mk
 
+# ECO 1 on the release's routed layout, and the synthesis of its patched copy
+include eco/eco.mk
+include tools/eco_synthesis.mk
+
 # Checks of the netlists after the flow, which need its folders
 include tools/equivalence_placed.mk
 include tools/gate_models.mk
@@ -25,7 +29,7 @@ SIGNOFF_CONFIG = signoff/tuff_fps.toml
 # moves the recorded figures, or --release for the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: all synth equivalence bench signoff-bench signoff-early signoff ci
+.PHONY: all synth equivalence bench signoff-bench signoff-early signoff signoff-bench-eco1 signoff-early-eco1 ci
 
 all: synth place
 
@@ -55,7 +59,7 @@ signoff-early: $(FLOW_DIR)/5_place.def
 # no asynchronous reset and an unknown scan_en keeps any reset from acting.
 SIGNOFF_OWN = clock-report clock-slew gray-report slvt-share check-floorplan sim-four-state sim-scan
 
-signoff: gds
+signoff: gds eco
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
@@ -63,8 +67,20 @@ signoff: gds
 	done; \
 	$(MAKE) --no-print-directory sim-four-state FOUR_STATE_NETLIST=$(FLOW_DIR)/final.v \
 	  FOUR_STATE_DIR=build/sim_four_state_final FOUR_STATE_PLUSARGS=+test_pins_low || status=1; \
+	md5sum $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out build/signoff_eco1 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# The function checks of the ECO level on its patched copy, and its
+# constraints on the patched netlist before layout
+signoff-bench-eco1: $(ECO_SRC)/applied
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench_eco1
+
+signoff-early-eco1: $(ECO_SYNTH_NETLIST)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST) --out build/signoff_early_eco1
 
 # What every landing must pass
 ci: signoff-bench formal mutant-proofs mutant-proofs-negative synth floorplan-negative place \
-    check-flow check-flow-negative check-floorplan check-floorplan-negative equivalence-placed signoff-early
+    check-flow check-flow-negative check-floorplan check-floorplan-negative equivalence-placed signoff-early \
+    signoff-bench-eco1 eco-synth eco-patch eco-patch-negative signoff-early-eco1
