@@ -319,5 +319,5 @@ IR checks passed (run record *Where the cells and the power go*, release
    * - R-10
      - medium
      - The gated RTL gives sign-off's mutant check a new draw, with three survivors that the released bench does not catch: 4 (a delay-line ``fs_plus2`` bit stuck at 0), 7 (a shadow gate's test enable stuck at 1) and 108 (an aligner select stuck at 0)
-     - None in this job: the bench stays as released. The check passes (27 of 30 and 18 of 20; 26 of 30 by the design's own bench, against 85%), and the survivors are listed as pending
-     - signoff/pending ``bench_mutants``
+     - None in this job: the bench stays as released. The check passes (27 of 30 and 18 of 20; 26 of 30 by the design's own bench, against 85%), and the survivors are listed as pending. After the release the bench gained a CRC error on lane 1 alone, bounds on both fields of ``SKEW``, and a release of protection alone with working back late, and the check caught all three (28 of 30 by the design's own bench, 19 of 20)
+     - bench ``slip`` and ``late_working``; run record *Bench cases for the mutant survivors*

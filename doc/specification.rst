@@ -898,10 +898,18 @@ reset_lengths      every reset at its minimum length, alone and together, in eac
 skew               650 ns at +100 ppm in every gather phase, then skew growing past
                    the covered skew, which must alarm the late group only
 slip               a lane that slips a block leaves service and rejoins at a common
-                   number; a full delay line on the early lane is not a dead lane
+                   number; a full delay line on the early lane is not a dead lane; a
+                   CRC error on lane 1 alone is counted, sets ``INT_STATUS[4]`` and
+                   changes nothing else
 alarm              a release with one group beyond the covered skew
 release_alarm      an alarm that meets a release before the first advance; the output
                    starts at the frame start of the group that stays
+late_working       lane 3 alone waits 651 ns for the release, and both fields of
+                   ``SKEW`` show that skew. Working then falls beyond the covered
+                   skew, which alarms working only. In a second release protection
+                   starts alone with lane 3 ahead, and working comes back 300 ns late
+                   holding a frame start that protection has already carried, which
+                   must cost no alarm
 multiframe_lock    multiframe lock on the second OMF change, 16 frames after the first,
                    and none on a change 16 frame starts after the lane's first frame
                    start; lanes 1 and 3 alone at the core period, so nothing is released
@@ -921,6 +929,18 @@ two changes, so that they lie an odd number of core cycles apart.
 ``make -C tb multiframe`` (2 ms of traffic, four lanes at line rate) also
 holds the lock into the next multiframe and loses it on an OMF change out
 of turn. It stays out of both lists.
+
+The multiframe_lock run alone catches one mutant of the sign-off draw,
+lane 1's monitor with its OMF change flag read inverted. That monitor
+gains no lock on the second change (``LANE_STATUS`` reads 0x5100_5100
+for 0x5100_7100). By the RTL, its only other effect is a false lock on a
+first change that comes 16 frame starts after the lock. The extra bench
+does not count at a release, so there the mutant survives. Either effect
+needs 16 frame starts of one lane, at least 1.23 ms of traffic at the two
+blocks per core cycle that the elastic buffer drains. The run took 25.1 s in
+``make -C tb bench`` at commit 1e9ae08, more than half of the 40 s that
+the sign-off command asks of all twelve runs, so no run of the list takes
+it.
 
 Two mutants that survive the sign-off mutant check change nothing that
 the specification fixes, and proofs answer them (``make mutant-proofs``).

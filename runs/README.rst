@@ -278,6 +278,16 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (release bars on the release 1.1 build)
+   * - 27
+     - bench cases for mutants 4, 7 and 108; sign-off function checks
+     - 12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_survivors.rst
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with
