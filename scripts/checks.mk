@@ -88,6 +88,43 @@ clock-report-negative: $(CLOCK_DB) $(CLOCK_SPEF)
 	grep -q "^core_clk .*FAIL skew" $(FLOW_DIR)/reports/clock_negative.rpt
 	@echo "clock-report-negative: the SRAM off the tree was refused"
 
+# Clock path of one tree's latest sink, or of CLOCK_SINK, stage by stage.
+# It has no prerequisites, so that it reads another build's layout through
+# FLOW_DIR and never rebuilds it.
+CLOCK_NAME ?= rx_clk0
+CLOCK_PATH_MODE ?= func
+CLOCK_PATH_CORNER ?= SS
+CLOCK_SINK ?=
+CLOCK_PATH_REPORT ?= build/reports/clock_path_$(CLOCK_NAME)_$(CLOCK_PATH_MODE)_$(CLOCK_PATH_CORNER).rpt
+
+.PHONY: clock-path
+
+clock-path:
+	@mkdir -p $(dir $(CLOCK_PATH_REPORT))
+	CLOCK_NAME=$(CLOCK_NAME) CLOCK_SINK='$(CLOCK_SINK)' CLOCK_MODE=$(CLOCK_PATH_MODE) \
+	  CLOCK_CORNER=$(CLOCK_PATH_CORNER) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/clock_path.tcl > $(CLOCK_PATH_REPORT) 2>&1; \
+	  status=$$?; awk '/^Clock path of/ {on = 1} on || /^CLOCK PATH FAIL/' $(CLOCK_PATH_REPORT); \
+	  test $$status -eq 0 && grep -q "^CLOCK PATH DONE" $(CLOCK_PATH_REPORT)
+
+# Hold chains into the registers of one unit, with their slack in both
+# modes at FF and the worst path of each mode. Like clock-path it has no
+# prerequisites and only reads FLOW_DIR.
+HOLD_UNIT ?= u_regs
+HOLD_CORNER ?= FF
+HOLD_PATH ?=
+HOLD_REPORT ?= build/reports/hold_chains_$(HOLD_UNIT)_$(HOLD_CORNER).rpt
+
+.PHONY: hold-chains
+
+hold-chains:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	HOLD_UNIT=$(HOLD_UNIT) HOLD_CORNER=$(HOLD_CORNER) HOLD_PATH='$(HOLD_PATH)' \
+	  HOLD_DB=$(CLOCK_DB) HOLD_SPEF=$(CLOCK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) scripts/hold_chains.tcl > $(HOLD_REPORT) 2>&1; \
+	  status=$$?; awk '/^Chains by the register word/ {on = 1} on || /^HOLD CHAINS FAIL/' $(HOLD_REPORT); \
+	  test $$status -eq 0 && grep -q "^HOLD CHAINS DONE" $(HOLD_REPORT)
+
 # Clock pin slew of the routed layout in both modes at every corner,
 # against the limit that the constraints set
 .PHONY: clock-slew clock-slew-negative
