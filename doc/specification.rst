@@ -471,6 +471,55 @@ The rx period is 781.25 MHz plus 100 ppm. Setup uncertainty is 3% of
 each period and hold uncertainty 8 ps. OCV is 5% early and late, and the
 SRAMs, which have a typical view only, get a 10% derate.
 
+Skew must stay under 80 ps within each clock, with the six trees counted
+as one in shift mode, and no clock pin of core_clk or of an rx clock may
+be reached later than 350 ps after its port, at every corner and in both
+modes. ``make clock-report`` holds the routed layout to both limits.
+
+Release 1.1 has little insertion margin left. Its latest rx_clk0 pin is
+reached at 336.4 ps at SS, 13.6 ps under the limit, where the latest pin
+of release 1.0 was at 281.8 ps (core_clk) and that of rx_clk0 at
+272.7 ps (``make clock-report`` on the builds of commits 6c7ea07 and
+63bbd31). That pin belongs to ``g_lane[0].u_eb.g_entry[5].entry_q[91]``,
+and ``make clock-path`` on both builds splits its clock path at SS on the
+extracted wires:
+
+======================================== =========== ===========
+Part of the path to ``entry_q[91]`` (ps) Release 1.0 Release 1.1
+======================================== =========== ===========
+Port and the BUFx4f string at the root   125.3 (5)   164.3 (7)
+Root to the entry's clock gate           38.2        62.6
+Clock gate and the tree below it         106.9       109.4
+Total                                    270.4       336.4
+======================================== =========== ===========
+
+The string grew because the tree stage pads every other tree to the mean
+latency of the core tree, and that mean rose. In release 1.1, 6,519 of
+the 13,963 core_clk pins sit behind clock gates, against none in release
+1.0, and the tree builder clocks the ungated pins as late as the gated
+ones (314.3 ps and 315.6 ps on average at SS, read in a session on the
+same build). The path to the latest core register, ``gather_high[118]``
+of lane 0, passes two more buffer levels than in release 1.0, and the
+target rose from 268.5 ps to 323.2 ps (tree stage report). The padding
+stops once a tree's mean is less than 8 ps short of the target, and by
+the same report rx_clk0 ended 9.4 ps over it. The rx_clk0 tree also
+gained a level between its root and the twelve entry gates, which now
+hang on seven BUFx12f and BUFx16f instead of on the root. That level
+costs the entry 24.4 ps, and the tree spread over 26.1 ps as built
+against 5.9 ps in release 1.0. It came with the leaves of release 1.1
+(BUFx4f, up to 64 registers within 100 um), which gave the rx trees up
+to 27 ps of spread in their first trial (run record *Local skew and the
+tree's buffers*).
+
+The fix belongs in the tree stage of the next release. The padding
+should end at the string whose mean is nearest the target, which here
+would have been six buffers, about 8 ps short, and every rx_clk0 pin
+about 17 ps earlier. The stage should also check each tree's latest pin
+against the limit, as the clock report does after routing. Most of the
+margin can only come back from the core tree, for instance by hanging
+the clock gates higher in it so that the ungated registers need no extra
+levels. That has not been tried.
+
 Clock slew
 ~~~~~~~~~~
 
