@@ -623,6 +623,13 @@ by up to 42 ps), and there the padding of the ends nearby saves cells:
 trial on the same tree (run record *Clock gates in shift mode, and hold
 repair by stage*).
 
+That padding also reaches crossings that only shift mode times for hold.
+In release 1.1 the tree stage put 272 hold cells on the chains into the
+register block's shadow words, which take the core side's snapshot at D,
+and on the extraction only one of their 282 ends would fall short of
+5 ps without its chain (run record *Where the cells and the power go*,
+Release 1.1).
+
 ========== ====================== ======= ================================
 Stage      Wires                  Margin  Ends repaired, each mode
 ========== ====================== ======= ================================

@@ -7,16 +7,20 @@ endpoints they pad, and splits the workload power the same way. It is the
 baseline for the area and power recovery of release 1.1, and the "After"
 columns are left for the layout of that release.
 
-The figures come from ``make census`` on the release 1.0 build (commit
-63bbd31, eighth sign-off run). It reads the stage databases 5_place to
+The figures come from ``make census`` on the build of release 1.0, the
+build folder that ``make signoff`` left in a clean checkout of commit
+63bbd31 (eighth sign-off run). It reads the stage databases 5_place to
 8_finish of its flow folder, and its sign-off folder's power table, activity
 annotation and report. The census reads the power table as sign-off
 wrote it, so power is at TT on sign-off's simulation of the workload,
-with the SRAMs at their own Liberty power. The command was::
+with the SRAMs at their own Liberty power. It runs from any checkout of
+the project, with ``RELEASE`` set to the root of that release checkout::
 
-  make census FLOW_DIR=/var/cache/tuff-fps/runB_build/flow \
-    CENSUS_SIGNOFF=/var/cache/tuff-fps/runB_build/signoff \
+  make census FLOW_DIR=$RELEASE/build/flow CENSUS_SIGNOFF=$RELEASE/build/signoff \
     CENSUS_REPORT=build/census/cell_census.rpt
+
+Run so at commit 95b05e5, it repeated every release 1.0 figure of this
+record.
 
 The report ends in ``CELL CENSUS PASS``. Every cell has a kind, every
 logic, register, repair and hold cell has a unit, every cell of the layout
@@ -156,6 +160,9 @@ workload because they see no data in functional mode. The SRAM inputs
 take a third, mostly at the tree stage, and they draw most of the hold
 cells' power, because they sit on the SRAMs' switching write data and
 address. Register-to-register padding inside a unit is small (389 cells).
+In release 1.1 that class holds 990 cells, about half of them on the
+register block's crossings between its two clocks, which only shift mode
+times for hold (Release 1.1, Hold cells of the register block).
 Note that a chain whose start is logic takes the unit of that logic,
 which the census assigns by its loads, so the between-units count is a
 lower bound.
@@ -264,22 +271,90 @@ The hold cells fell most at the scan inputs (5,071 to 85), because the
 chains now follow the clock tree, and at the SRAM inputs (3,315 to 881),
 because the SRAMs are clocked ahead of their registers and the delay
 cells give more delay per cell. The register-to-register class inside a
-unit grew from 389 to 990. The register block alone has 570 hold cells
-now against none before. There the shadow registers take the core-side
-snapshot straight at D, without the hold mux that the gate replaced, and
-both sides run on the one scan clock in shift mode (run record *Register
-block clock gating*). Where the rest of the growth comes from was not
-traced. The hold cells draw 0.274 mW.
+unit grew from 389 to 990, and the register block's share of it is traced
+below. The hold cells draw 0.274 mW.
 
-The register clock pins and the clock network draw 10.1 mW less, since 7,709 more
-registers sit behind gates (14,333 of 22,460) and the tree's leaves are
-BUFx4f. The 180 gates draw 0.098 mW. The logic from synthesis shrank by
+The register clock pins and the clock network draw 10.1 mW less, since
+7,709 more registers sit behind gates (14,333 of 22,460) and the tree's
+leaves are BUFx4f. The 180 gates draw 0.098 mW. The logic from synthesis shrank by
 6,229 cells, the hold muxes that the gates replace, and draws about as
 much as before. By the census's estimate, gating the rest of the quiet
 registers would save about 4.1 mW more, most of it in the delay line's
 gather and capture registers and in the monitors, whose load enables are
 high on half or more of the workload's cycles (run record *Clock gating
 of held registers*), so that estimate is an upper bound.
+
+Hold cells of the register block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By the census's units the register block holds 570 hold cells, against
+241 in release 1.0 (``make census`` on each build, as above). ``make hold-chains`` follows every hold chain to the
+register block's pins that it ends at and times them at FF in both modes
+on the ECO stage's extraction. It was run at commit 635fec6 on the
+release 1.0 build and on the build of the tenth sign-off run (commit
+6c7ea07), with ``FLOW_DIR`` set to each. It finds 227 cells in 168 chains
+and 558 cells in 472 chains. Most chains start at logic of the block
+itself, and those that end at a D pin are the census's same-unit class.
+The growth is in the words that take data across the block's two
+clocks:
+
+================================================ =========== ===========
+Chains ending at (cells)                         Release 1.0 Release 1.1
+================================================ =========== ===========
+D of the shadow words (hclk, ``shadow_*``)       0           282
+D of the configuration words (core_clk,          156         223
+``u_core.cfg_*``)
+Other pins of the block                          71          53
+All                                              227         558
+================================================ =========== ===========
+
+The shadow words take the core side's snapshot and the configuration
+words take the hclk side's bundle. In functional mode these are crossings
+without a hold check (``set_false_path -hold`` in the constraints), so
+the cells serve shift mode alone, where scan_clk clocks both sides. The
+worst of these paths is ``shadow_status[11]`` from
+``u_core.snapshot_status[11]``, with 17.1 ps of hold slack at FF in shift
+mode. Its launch edge comes from the core_clk leaf
+``clkbuf_leaf_19_core_clk`` through the snapshot gate
+``u_core.g_snapshot_gate[0]`` and a BUFx24. Its capture edge comes
+through hclk's six root buffers, the leaf ``clkbuf_leaf_5_hclk``, the
+shadow gate ``g_shadow_gate[0]`` and another BUFx24. The two trees share
+no part of the clock path, so no pessimism is removed. In release 1.0 the
+same registers hung on the BUFx6f leaves ``clkbuf_leaf_305_core_clk`` and
+``clkbuf_leaf_11_hclk``, and the shadow's D came through its hold mux:
+
+=============================== =========================== ===========================
+Path at FF, shift mode (ps)     Release 1.0                 Release 1.1
+=============================== =========================== ===========================
+Launch clock at the register    131.8                       157.0
+Capture clock at the register   149.3                       184.4
+Capture later by                17.5                        27.4
+Data path                       63.4 (clock to QN 43.6,     54.5 (clock to QN 36.1,
+                                INVx1, AO32x1 hold mux)     INVx1, HB1xp67 12.8)
+Library hold time               6.3                         2.0
+Hold slack                      31.5                        17.1
+=============================== =========================== ===========================
+
+So the gates put the capture edge 9.9 ps further behind, and the mux that
+the gate replaced took 21.7 ps of data path with it. Without its delay
+cell the path would have about 4.6 ps, under the ECO stage's margin.
+
+That pin is the exception, though. For every pin, the report gives the
+slack less the delay of the chain in front of it, an estimate that leaves
+out the change of load. Of the 282 shadow D pins only this one falls
+under 5 ps that way, and nine fall under 8 ps. 272 of the 285 cells on
+chains into the shadow words first appear in the tree stage's database,
+and timed there on placement estimates with the flow's wire values, 17 of
+the 282 pins stand under that stage's 8 ps margin without their chains
+(both read by hand in a session on the stage's database). The tree
+stage asks its repair for the margin directly, which also pads the ends
+near the short ones (specification, Hold margins), so most of these
+cells are that padding and not a need of the paths. The configuration words follow the
+same pattern, with their capture edge later too (32.3 ps against 23.4 ps
+on ``cfg_phy_map[9]``). Of their 141 D pins, 4 fall under 5 ps without
+their chains, and 147 of their 223 cells first appear in the routing
+stage's database (read the same way). Where the growth of the same-unit class outside the register block comes
+from was not traced.
 
 Not checked
 -----------
@@ -291,6 +366,10 @@ Not checked
   activity, and the gate and enable costs are means, not placed trials.
 * A hold chain that starts at logic is placed in that logic's unit, so the
   same-unit and between-units split is approximate.
+* The slack of a hold pin without its chain is the report's estimate,
+  the slack less the chain's delay. No layout without the cells was
+  timed. The stage of each hold cell and the tree stage's view were read
+  by hand, not by a make target.
 * The census was run on the release 1.0 build and on the release 1.1
   record build. ``make census-negative`` shows it failing on a truncated power table, on a
   sign-off folder without reports and on a cell of no known kind.
