@@ -121,7 +121,10 @@ with OpenSTA, sign-off's timer, on both sides. It takes about seven
 minutes and stays outside ``make handoff``. On the release 1.0 views the
 models read up to 17.1 ps more pessimistic than OpenSTA's flat block on
 the AHB-Lite ports (hclk), and within 0.96 ps on every other clock, with
-no check more than 0.16 ps optimistic. That target therefore fails.
+no check more than 0.16 ps optimistic. On the release 1.1 views (commit
+6c7ea07) the largest difference is 16.4 ps, on the hold of ``haddr[6]``,
+every other clock stays within 1.01 ps, and no check is more than
+0.17 ps optimistic. That target therefore fails.
 
 The two timers part on cells with two inputs on one net, which synthesis
 uses for smaller functions (an AO32x1 with A1 and B1 tied gives

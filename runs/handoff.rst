@@ -395,5 +395,42 @@ exit 0. Every view passed its check and the trial routed every pin::
   TOP TRIAL PASS
 
 The GDS copy's SHA-256 is ed8ab5fe...f07bb697, equal to the file that
-sign-off judged. ``make handoff-check-open-timer`` was not run on this
-release.
+sign-off judged.
+
+``make handoff-check-open-timer`` ran afterwards in the same checkout, on
+the views that ``make handoff`` had written there. It took 5 minutes and
+failed, on hclk alone, as on every earlier layout::
+
+  clock        setup     hold     late    early
+  core_clk      0.11     0.18     1.01     0.70
+  hclk         11.28    16.42    11.63    13.60
+  rx_clk0       0.09     0.08     0.88     0.40
+  rx_clk1       0.13     0.17     0.93     0.13
+  rx_clk2       0.19     0.14     0.01     0.47
+  rx_clk3       0.16     0.10     0.32     0.59
+
+  FAIL  setup SS                 612 checks, largest difference 11.28 ps (haddr[8] hclk), most optimistic +0.11 ps, bound 2.0
+  FAIL  hold SS                  612 checks, largest difference 16.42 ps (haddr[6] hclk), most optimistic +0.17 ps, bound 2.0
+  FAIL  late SS                  321 checks, largest difference 11.63 ps (hrdata[31] hclk), most optimistic +0.03 ps, bound 2.0
+  FAIL  early SS                 321 checks, largest difference 13.60 ps (hrdata[10] hclk), most optimistic +0.13 ps, bound 2.0
+  PASS  clock-to-output SS       latest output 1084.53 ps in the model, 1083.42 ps flat
+  PASS  arcs SS                  0 flat port checks without a model check
+  NOTE  extra SS                 2 model checks the flat block does not make: hresetn core_clk setup, hresetn core_clk hold
+  largest difference at SS: 16.42 ps over 1866 port checks
+
+The largest difference is the hold check of ``haddr[6]``, which the model
+reads 16.42 ps more pessimistic than OpenSTA's flat block (-210.58 ps
+against -194.16 ps, with the port budgets taken from the clock port as
+the check sets them). The place-and-route tool's own flat block gives
+-210.58 ps as well, so here too the two timers part on the block itself.
+Its earliest path runs from the port buffer into an AO32x1
+(``_083900_``) whose A2 and A3 are both on the buffered ``haddr[6]``,
+and then into the D pin of ``u_regs.word[4]``. The falling arc from A2
+to Y takes 29.46 ps in the place-and-route tool and 45.49 ps in OpenSTA,
+which accounts for 16.03 ps, and the slower edge at D for the rest
+(library hold time 3.23 ps against 2.80 ps). That is the tied-input
+estimate of section Tied inputs. Only this path was read, one session in
+each timer on the flat block with the check's SDC (not a make target).
+Every difference over 1.01 ps is on hclk, and no check is more than
+0.17 ps optimistic. The pending list keeps the failure open under
+``handoff_open_timer``.
