@@ -487,7 +487,7 @@ extracted wires:
 ======================================== =========== ===========
 Part of the path to ``entry_q[91]`` (ps) Release 1.0 Release 1.1
 ======================================== =========== ===========
-Port and the BUFx4f string at the root   125.3 (5)   164.3 (7)
+Port and BUFx4f at the root (count)      125.3 (5)   164.3 (7)
 Root to the entry's clock gate           38.2        62.6
 Clock gate and the tree below it         106.9       109.4
 Total                                    270.4       336.4
@@ -624,10 +624,10 @@ trial on the same tree (run record *Clock gates in shift mode, and hold
 repair by stage*).
 
 That padding also reaches crossings that only shift mode times for hold.
-In release 1.1 the tree stage put 272 hold cells on the chains into the
-register block's shadow words, which take the core side's snapshot at D,
-and on the extraction only one of their 282 ends would fall short of
-5 ps without its chain (run record *Where the cells and the power go*,
+In release 1.1 (commit 6c7ea07) the tree stage put 272 hold cells on the
+chains into the register block's shadow words, which take the core
+side's snapshot at D, and on the extraction only one of their 282 ends
+would fall short of 5 ps without its chain (run record *Where the cells and the power go*,
 Release 1.1).
 
 ========== ====================== ======= ================================
