@@ -399,7 +399,7 @@ sign-off judged.
 
 ``make handoff-check-open-timer`` ran afterwards in the same checkout, on
 the views that ``make handoff`` had written there. It took 5 minutes and
-failed, on hclk alone, as on every earlier layout::
+failed, on hclk alone, as on the earlier layouts it ran on::
 
   clock        setup     hold     late    early
   core_clk      0.11     0.18     1.01     0.70
