@@ -61,6 +61,33 @@ eco-patch-negative: scripts/eco_cone.py $(SYNTH_NETLIST)
 	grep -q "nothing to patch" $(ECO_PATCH_DIR)/negative.log
 	@echo "eco-patch-negative: two equal netlists gave no patch"
 
+# Room for the patch
+# Track usage of the release's routed layout in 20 um south and west of
+# the notch's inside corner, beside the decision register, and over the
+# south half of the block.
+ECO_ROOM_REPORT = $(ECO_PATCH_DIR)/room.rpt
+
+$(ECO_ROOM_REPORT): scripts/route_usage.py $(FLOW_DIR)/final.def eco/eco.mk
+	@mkdir -p $(ECO_PATCH_DIR)
+	location=$$(awk '/^ *- u_selector.decision_q.* PLACED / {for (i = 1; i <= NF; i++) if ($$i == "(") \
+	  {printf "%.1f %.1f", $$(i + 1) / 1000, $$(i + 2) / 1000; exit}}' $(FLOW_DIR)/final.def); \
+	set -- $$location; test -n "$$2" || { echo "no placed decision register in $(FLOW_DIR)/final.def"; exit 1; }; \
+	python3 scripts/route_usage.py $(FLOW_DIR)/final.def --window corner_south=68,157,108.5,177 --window corner_west=68,177,88.5,197 \
+	  --window decision_reg=$$(awk -v x=$$1 -v y=$$2 'BEGIN {printf "%.1f,%.1f,%.1f,%.1f", x - 15, y - 15, x + 15, y + 15}') \
+	  --window south_half=0,0,177.1,177.1 > $@
+	cat $@
+
+.PHONY: eco-room eco-room-negative
+eco-room: $(ECO_ROOM_REPORT)
+
+# The placed DEF has no wires, which the usage report must refuse
+eco-room-negative: scripts/route_usage.py $(FLOW_DIR)/5_place.def
+	@mkdir -p $(ECO_PATCH_DIR)
+	! python3 scripts/route_usage.py $(FLOW_DIR)/5_place.def --window corner_south=68,157,108.5,177 \
+	  > $(ECO_PATCH_DIR)/room_negative.log 2>&1
+	grep -q "no units, tracks or routed segments" $(ECO_PATCH_DIR)/room_negative.log
+	@echo "eco-room-negative: the DEF without wires was refused"
+
 # Layout stages
 ECO_ENV = FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE_DIR=$(FLOW_DIR) ECO_BASE_SPEF=$(FLOW_DIR)/7_1_eco.spef ECO_EDITS=$(ECO_EDITS)
 
@@ -77,7 +104,7 @@ define eco_extract
 	  || { tail -30 $(ECO_FLOW_DIR)/logs/$(3).log; exit 1; }
 endef
 
-$(ECO_FLOW_DIR)/eco1_route.odb: flow/functional_eco.tcl flow/corners.tcl flow/modes.tcl $(ECO_EDITS) \
+$(ECO_FLOW_DIR)/eco1_route.odb: flow/functional_eco.tcl flow/corners.tcl flow/modes.tcl $(ECO_EDITS) $(ECO_ROOM_REPORT) \
                                 $(FLOW_DIR)/8_finish.odb $(FLOW_DIR)/7_1_eco.spef $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 	$(call eco_stage,flow/functional_eco.tcl,functional_eco)
 
@@ -139,3 +166,22 @@ eco-own-checks: eco-gds
 	$(ECO_OWN_MAKE) sim-four-state FOUR_STATE_NETLIST=$(ECO_FLOW_DIR)/final.v \
 	  FOUR_STATE_DIR=$(ECO_DIR)/sim_four_state_final FOUR_STATE_PLUSARGS=+test_pins_low || status=1; \
 	exit $$status
+
+# Hand-off views of the ECO's layout, with their checks and the top trial,
+# and the abstract compared with the release's
+ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
+
+.PHONY: eco-handoff eco-handoff-compare
+eco-handoff: eco-gds
+	$(ECO_OWN_MAKE) HANDOFF_DIR=$(ECO_HANDOFF_DIR) TOP_TRIAL_DIR=$(ECO_DIR)/top_trial \
+	  GRAY_REPORT=$(ECO_FLOW_DIR)/reports/gray_report.rpt handoff
+	$(MAKE) --no-print-directory eco-handoff-compare
+
+eco-handoff-compare:
+	@for view in tuff_fps.lef; do \
+	  if cmp -s $(HANDOFF_DIR)/$$view $(ECO_HANDOFF_DIR)/$$view; then \
+	    echo "$$view: the ECO's equals the release's"; \
+	  else \
+	    echo "$$view: the ECO's differs from the release's in $$(diff $(HANDOFF_DIR)/$$view $(ECO_HANDOFF_DIR)/$$view | grep -c '^[<>]') lines"; \
+	  fi; \
+	done

@@ -39,16 +39,36 @@ foreach inst $marked {
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Nets/*" visible false
+
+# A box round the patch, since its cells are a few pixels at this scale
+set margin [ord::microns_to_dbu 5]
+set box_x0 [ord::dbu_to_microns [expr {$x0 - $margin}]]
+set box_y0 [ord::dbu_to_microns [expr {$y0 - $margin}]]
+set box_x1 [ord::dbu_to_microns [expr {$x1 + $margin}]]
+set box_y1 [ord::dbu_to_microns [expr {$y1 + $margin}]]
+foreach {ax ay bx by} [list $box_x0 $box_y0 $box_x1 $box_y0  $box_x1 $box_y0 $box_x1 $box_y1 \
+                            $box_x1 $box_y1 $box_x0 $box_y1  $box_x0 $box_y1 $box_x0 $box_y0] {
+  gui::add_ruler $ax $ay $bx $by "" "" 0
+}
+gui::add_label $box_x1 $box_y1 "ECO 1"
 set die [$block getDieArea]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
   -width 700 $::env(ECO_PICTURE)
+gui::clear_rulers
+gui::clear_labels
 
-# Close up, 6 um around the patch, with signal wires
-set margin [ord::microns_to_dbu 6]
+# Close up, 3 um round the patch, with the nets of the new cells alone
+foreach inst $marked {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
+      gui::highlight_net [$net getName] 1
+    }
+  }
+}
+set margin [ord::microns_to_dbu 3]
 set area [list [ord::dbu_to_microns [expr {$x0 - $margin}]] [ord::dbu_to_microns [expr {$y0 - $margin}]] \
                [ord::dbu_to_microns [expr {$x1 + $margin}]] [ord::dbu_to_microns [expr {$y1 + $margin}]]]
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 save_image -area $area -width 700 $::env(ECO_PICTURE_CLOSE)
 puts "marked [llength $marked] cells, close-up area $area"

@@ -110,6 +110,64 @@ set eco_cells {}
 set eco_new_nets {}
 set eco_old_nets {}
 set eco_sinks {}
+set eco_copies {}
+
+# Registers that the patch feeds, read ahead from the edit list
+proc eco_cell {args} {}
+proc eco_connect {inst_name pin ref} {
+  lappend ::eco_sinks "$inst_name/$pin"
+}
+source $::env(ECO_EDITS)
+set anchor_x 0
+set anchor_y 0
+foreach sink $eco_sinks {
+  lassign [[$block findInst [file dirname $sink]] getLocation] x y
+  set anchor_x [expr {$anchor_x + $x / [llength $eco_sinks]}]
+  set anchor_y [expr {$anchor_y + $y / [llength $eco_sinks]}]
+}
+set eco_sinks {}
+report_line "registers fed by the patch, mean x" [format "%.1f" [ord::dbu_to_microns $anchor_x]] um
+report_line "registers fed by the patch, mean y" [format "%.1f" [ord::dbu_to_microns $anchor_y]] um
+
+# Nearest copy of an old net
+# Repair and the reset tree may have buffered an old net, so its value is
+# also on every net behind its buffers. A new cell taps the copy with a pin
+# nearest the registers that the patch feeds, rather than the root.
+proc nearest_copy {net} {
+  global anchor_x anchor_y
+  set best $net
+  set best_distance 1e18
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0 && [dict size $seen] < 500} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      set owner [$iterm getInst]
+      if {[$owner getPlacementStatus] == "NONE"} {
+        continue
+      }
+      lassign [$owner getLocation] x y
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $current
+      }
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$owner getMaster] getName]]} {
+        foreach out [$owner getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
 
 proc eco_cell {name master_name pins} {
   global db block eco_cells
@@ -119,7 +177,16 @@ proc eco_cell {name master_name pins} {
   }
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin ref} $pins {
-    [$inst findITerm $pin] connect [eco_net $ref]
+    set iterm [$inst findITerm $pin]
+    set net [eco_net $ref]
+    if {[lindex $ref 0] != "new" && [$iterm isInputSignal]} {
+      set copy [nearest_copy $net]
+      if {$copy != $net} {
+        lappend ::eco_copies "$name/$pin [$net getName] -> [$copy getName]"
+        set net $copy
+      }
+    }
+    $iterm connect $net
   }
   lappend eco_cells $inst
 }
@@ -139,6 +206,10 @@ proc eco_connect {inst_name pin ref} {
 
 source $::env(ECO_EDITS)
 report_line "cells of the patch" [llength $eco_cells]
+report_line "inputs on a buffered copy of their net" [llength $eco_copies]
+foreach line $eco_copies {
+  puts $report "  copy $line"
+}
 report_line "new nets" [llength $eco_new_nets]
 report_line "register inputs moved to the patch" [llength $eco_sinks]
 
@@ -206,10 +277,11 @@ foreach cell $removed {
   puts $report [format "  removed %-28s %s" [lindex $cell 1] [lindex $cell 0]]
 }
 
-# Room at the inside corner
-# The patch lands where its pins are, beside the selector at the notch's
-# inside corner, where global routing is tightest. Free sites and cell
-# density in a window around the pins are read before placing.
+# Room beside the selector
+# The patch lands beside the registers it feeds. Cell density in a window
+# of 30 um round them is read before placing, as the track usage there
+# and at the notch's inside corner is read from the release's DEF before
+# this stage (make eco-room).
 # Cells across the pins of a new cell
 # An output net pulls the cell to its loads. An input net already runs
 # to the old cone, so it pulls the cell to its pin nearest the registers
@@ -251,30 +323,9 @@ proc pin_partners {inst} {
   return $partners
 }
 
-set anchor_x 0
-set anchor_y 0
-foreach sink $eco_sinks {
-  lassign [[$block findInst [file dirname $sink]] getLocation] x y
-  set anchor_x [expr {$anchor_x + $x / [llength $eco_sinks]}]
-  set anchor_y [expr {$anchor_y + $y / [llength $eco_sinks]}]
-}
-report_line "registers fed by the patch, mean x" [format "%.1f" [ord::dbu_to_microns $anchor_x]] um
-report_line "registers fed by the patch, mean y" [format "%.1f" [ord::dbu_to_microns $anchor_y]] um
-
-set xs {}
-set ys {}
-foreach inst $eco_cells {
-  foreach owner [pin_partners $inst] {
-    if {[lsearch -exact $eco_cells $owner] < 0} {
-      lassign [$owner getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-}
-set margin [ord::microns_to_dbu 10]
-set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-                 [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+set margin [ord::microns_to_dbu 15]
+set window [list [expr {$anchor_x - $margin}] [expr {$anchor_y - $margin}] \
+                 [expr {$anchor_x + $margin}] [expr {$anchor_y + $margin}]]
 lassign $window wx0 wy0 wx1 wy1
 set cell_area 0
 foreach inst [$block getInsts] {
@@ -284,9 +335,9 @@ foreach inst [$block getInsts] {
   }
 }
 set window_area [expr {double($wx1 - $wx0) * ($wy1 - $wy0)}]
-report_line "window around the patch's pins, x" \
+report_line "window round the registers fed, x" \
   [format "%.1f to %.1f" [ord::dbu_to_microns $wx0] [ord::dbu_to_microns $wx1]] um
-report_line "window around the patch's pins, y" \
+report_line "window round the registers fed, y" \
   [format "%.1f to %.1f" [ord::dbu_to_microns $wy0] [ord::dbu_to_microns $wy1]] um
 report_line "cell density in the window" [format "%.1f" [expr {100.0 * $cell_area / $window_area}]] %
 

@@ -9,10 +9,31 @@ synth = "build/eco/synth/tuff_fps.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
+# The five cells of the selector's old cone that drive nothing once the
+# decision and switch event registers take the patch are removed; every
+# other start cell stays where it was
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the routed layout of release 1.1: no start cell moves, and the ports, pins, outline and clock tree stay as released"
+except = ["_066034_", "_093512_", "_093513_", "_093514_", "_093515_"]
+reason = "a functional ECO on the routed layout of release 1.1: no start cell moves, the ports, pins, outline and clock tree stay as released, and the listed gates of the old decision cone are removed because nothing reads them after the patch (run record ECO 1)"
+
+# Size of the ECO
+# The cone finder gives 7 new cells and 5 dead ones (91 gates in the
+# synthesized cone), and the trial added no repair cell and rerouted 31
+# nets. The bounds leave room for 20 repair cells, 5 more dead cells and
+# twice the trial's rerouted nets.
+[[goal]]
+figure = "cells_added"
+max = 27
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 62
 
 [[mode]]
 name = "func"
