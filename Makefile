@@ -83,4 +83,4 @@ signoff-early-eco1: $(ECO_SYNTH_NETLIST)
 # What every landing must pass
 ci: signoff-bench formal mutant-proofs mutant-proofs-negative synth floorplan-negative place \
     check-flow check-flow-negative check-floorplan check-floorplan-negative equivalence-placed signoff-early \
-    signoff-bench-eco1 eco-synth eco-patch eco-patch-negative signoff-early-eco1
+    signoff-bench-eco1 eco-synth eco-patch eco-patch-negative eco-room-negative signoff-early-eco1

@@ -88,6 +88,9 @@ foreach end $misses {
 
 if {[llength $misses] == 0} {
   report_line "second round" "none"
+} elseif {[llength $misses] > 100} {
+  close $report
+  utl::error FLW 87 "[llength $misses] ends miss: more than a second round of the ECO should repair"
 } else {
   # Second round
   # Only the nets into the missing ends and the cells that drive them may
