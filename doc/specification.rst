@@ -971,6 +971,10 @@ multiframe_lock    multiframe lock on the second OMF change, 16 frames after the
                    start; lanes 1 and 3 alone at the core period, so nothing is released
 ================== ==================================================================
 
+The patched bench of release 1.2 (``eco/tb.patch``, run by
+``make eco-bench``) adds the Freeze cases to the switching, registers and
+reset_lengths runs (run record *Freeze cases of the bench*).
+
 The sign-off bench list holds twelve runs, the most that the sign-off
 command takes, and every one of them also runs on both netlists from four
 starts. Two runs stand in the sign-off configuration's extra bench

@@ -288,6 +288,16 @@ the L outline's. A run's record is the .rst file named in its row.
      - n/a
      - n/a
      - bench_survivors.rst
+   * - 28
+     - bench cases for Freeze, release 1.2's patched bench
+     - 12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - freeze_bench.rst
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with

@@ -1,0 +1,274 @@
+Freeze cases of the bench
+=========================
+
+Release 1.2 adds the Freeze command (``COMMAND`` = 5) as an ECO, and its
+bench cases come as ``eco/tb.patch``. ``make eco-sources`` applies it to
+the copy of the bench beside the patched RTL and model, so the released
+bench stays as it is. The patch was made with ``diff -u`` against the
+bench of fb79ed9. We wrote the cases from the interface specification
+(section Protection switching with its subsection Freeze and the reset
+table, the ``COMMAND`` row, section Resets) and from section Selector of
+the specification, not from the RTL patch. They join three runs of the
+list, whose twelve entries in design.json stay the same.
+
+The bench's own selection model learns Freeze. ``set_command`` keeps 5
+as Freeze, and ``decide()`` of the patched model then keeps the selection
+while it computes the request as with no command. The wait-to-restore
+bookkeeping starts a wait only when working's fail or degrade clears
+while protection is the group actually held. The existing check
+``command 5`` stays. The patched bench reads it as Freeze (working held,
+no request), and the released bench still reads it as none.
+
+Cases
+-----
+
+========================== ============= ===============================================================
+Case                       Run           What is checked
+========================== ============= ===============================================================
+Freeze in a hold-off       switching     Freeze written 3 ticks into the hold-off of a degrade on
+                                         working. ``STATUS[11]`` is still set after it, and past the
+                                         hold-off the request is 5 with working held and carried.
+Degrade on the standby     switching     with working held, a degrade on protection as well (request 5,
+                                         no change), then cleared
+Working recovers, held     switching     the degrade on working clears. The request is 0 at once with
+                                         ``STATUS[12]`` clear, lifting Freeze moves nothing, and
+                                         ``SWITCHES`` and ``INT_STATUS[0]`` (cleared beforehand) stay.
+Lifting under a degrade    switching     working held under a degrade on working. Lifting Freeze moves
+                                         to protection within 150 ns of the write, with no block lost.
+Freeze in a wait to        switching     Freeze written 3 ticks into a wait to restore. The wait runs
+restore                                  out while held, the request returns to 0 with protection
+                                         held, and lifting Freeze returns to working within 150 ns.
+Commands and Freeze        switching     FS, LO, MS-P and MS-W written over Freeze switch at once.
+                                         Freeze written over FS and MS-P holds protection with no
+                                         request. 6 and 7 written over Freeze on protection return to
+                                         working at once.
+Degrades held on           switching     Freeze over FS, then a degrade on protection past its hold-off
+protection                               (request 5 for working), on both, on working alone. When
+                                         working's clears the wait starts (request 7, ``STATUS[12]``).
+                                         Lifting Freeze in the wait keeps protection, and the return
+                                         comes when the wait runs out, timed from the clear.
+hresetn, held on           switching     Freeze over FS, then ``hresetn``. ``COMMAND`` reads 0 in the
+protection                               first cycle after it, the configuration is written again in
+                                         the next cycles, and the selection returns to working within
+                                         300 ns of the end of the reset.
+Freeze at a switch         switching     a sweep with the hold-off at 0, described below
+Selected group fails,      switching     at the end of the run, working loses block lock under Freeze.
+held                                     Past the hold-off the request is 4, working stays selected,
+                                         no pair reaches the output, ``SWITCHES`` stays and
+                                         ``INT_STATUS[1:0]`` reads 10. Lifting Freeze moves to
+                                         protection within 150 ns, and LO written over a new Freeze
+                                         cannot select working, which is not joined.
+Register level             registers     ``COMMAND`` reads 5 once the core has taken it, and
+                                         ``STATUS[10:8]`` reads 2 (no group is joined). Freeze, 6 and 7
+                                         each replace a lockout and read back. Back to back, LO then
+                                         Freeze ends at request 2, and Freeze then LO at request 1.
+Resets                     reset_lengths Freeze, then ``hresetn`` alone: ``COMMAND`` reads 0 in the
+                           (seeds 6, 9)  first cycle after it. Freeze, then the core reset alone:
+                                         ``COMMAND`` reads 5 with OKAY in the first cycle after it, and
+                                         later with ``SYNC_STATUS`` clear. Both resets: ``COMMAND`` reads
+                                         0 in the first cycle after them, and every register its reset
+                                         value.
+========================== ============= ===============================================================
+
+Every step of the switching cases also checks the selection and the
+request in force against the model, and the group carried at the output.
+The scoreboard checks both output lanes and every block, and
+``SWITCHES`` is compared with the changes seen at the output after three
+of the cases.
+
+The sweep places the write of Freeze by the lag from a command to the
+output (14.7 ns at seed 3) against the lag from a degrade to its switch
+(12.2 ns). Eleven steps move the write by one hclk cycle from five cycles
+early to five late. Ten more steps hold the write at the first step that
+held protection and raise the degrade 250 ps later each time. Either
+group may be selected once the core has taken Freeze, and the group seen
+200 ns later must stay for 300 ns more. Five cycles early must hold
+working and five late protection. At seed 3 the steps gave (W working,
+P protection)::
+
+  hclk steps -5 to 5:          W W W W W P P P P P P
+  degrade 250 to 2500 ps later: P P P P P P W W P W
+
+At seeds 1, 2 and 4 to 8 the first step to hold protection was 0 or 1.
+The finer steps gave both groups at every seed but 7, where all ten held
+working.
+
+The switching cases fill time that the run already spent waiting for a
+frame start. The first eight run from 153 to 168 us, before the fail at
+225 us ahead of frame 3, and the sweep from 240 to 262 us, before the
+standby's fail at 322 us ahead of frame 4. Each checks that it ends in
+time. ``hresetn`` falls 9 us after frame 2's third overhead block, so the
+group numbers are written again long before frame 3 checks them. Only the
+last case adds simulated time (seed 3, commit 2369039).
+
+Pass on the RTL with Freeze
+---------------------------
+
+``make -C build/eco/src/tb bench`` with the patch of commit 2369039
+passed every run, and the switching run prints::
+
+  switch on lifting Freeze: 17 ns, allowed 0 to 150 ns
+  return on lifting Freeze: 14 ns, allowed 0 to 150 ns
+  wait to restore after lifting Freeze: 1854 ns, allowed 1788 to 2276 ns
+  return to working after hresetn: 21 ns, allowed 0 to 300 ns
+  switch on lifting Freeze from a failed group: 14 ns, allowed 0 to 150 ns
+  run switching: 345059 ns, 366624 core cycles, 157711 valid pairs, 65 switches, 4 restarts
+  BENCH PASS
+
+Switching also passed at seeds 1, 2 and 4 to 8, and registers and
+reset_lengths at seeds 1 to 10. ``make signoff-bench-eco1`` at the same
+commit passed lock, design and bench (20 of 20).
+
+Fail on the RTL without Freeze
+------------------------------
+
+The wrong design is the patched copy with ``eco/rtl.patch`` reversed,
+which is the released RTL with the patched model and bench. Its
+``make -C tb bench`` in a folder of the build directory failed switching
+at the first Freeze check, and the simulator stops at the first error::
+
+  BENCH FAIL Freeze on working, degrade on working: STATUS selects 1, expected 0 (STATUS 0x00000527)
+  test=switching,seed=3                       ns     4.47 s  Aborting...
+
+The other thirteen runs passed, registers and reset_lengths among them.
+Run again with ``+verilator+error+limit+10000``, switching went on to
+the end with 36 errors. The first of each case:
+
+========================== ====================================================================
+Case                       First failures on the RTL without Freeze
+========================== ====================================================================
+Freeze in a hold-off       Freeze on working, degrade on working: STATUS selects 1, expected 0
+Degrade on the standby     Freeze on working, degrade on both: STATUS selects 1, expected 0
+Working recovers, held     Freeze on working, degrade on working cleared: request in force 7,
+                           expected 0. register 0x04c reads 0x00000013, expected 0x00000012.
+                           register 0x024 reads 0x00000007, expected 0x00000000 (mask 0x1)
+Lifting under a degrade    Freeze on working, degrade on working again: STATUS selects 1,
+                           expected 0
+Freeze in a wait to        Freeze on protection, wait to restore expired: STATUS selects 0,
+restore                    expected 1
+Commands and Freeze        Freeze over a forced switch: STATUS selects 0, expected 1
+Degrades held on           Freeze on protection, degrade on protection: STATUS selects 0,
+protection                 expected 1
+hresetn, held on           Freeze before hresetn: STATUS selects 0, expected 1
+protection
+Freeze at a switch         Freeze five cycles before a switch did not hold working
+Selected group fails,      Freeze on working, working failed: STATUS selects 1, expected 0.
+held                       Freeze on a failed working group: 286 pairs from group 1.
+                           register 0x04c reads 0x00000053, expected 0x00000052
+========================== ====================================================================
+
+The register-level and reset checks pass on that RTL, because with no
+group joined Freeze holds nothing that no command would not hold. Nor
+can that RTL fail the checks that only make sense once Freeze has held:
+6 and 7 over Freeze, the wait started while held, and the return after
+``hresetn``. We tried four mutants of the register file's core side and
+bus side, in a scratch copy of the patched RTL outside the repository,
+with the bench of commit 2369039. They fail the register, reset,
+``hresetn`` and 6-and-7 checks as below. The checks of the wait started
+while held failed only on the second and third mutants, whose selection
+had gone wrong before, so no mutant aims at them.
+
+======================================= =============================================================
+Mutant                                  Failures of the Freeze checks
+======================================= =============================================================
+``hresetn`` keeps ``COMMAND``           reset_lengths: COMMAND read in the first cycle after hresetn
+                                        (and after both resets): 0x00000005. switching: Freeze on
+                                        protection, hresetn: STATUS selects 1, expected 0
+the core takes 5 as LO                  registers: register 0x040 reads 0x00000118, expected
+                                        0x00000200 (three times). reset_lengths: Freeze, core reset:
+                                        request in force 1, expected 2
+the core keeps Freeze when none arrives switching: Freeze on protection, hresetn: STATUS selects 1,
+                                        expected 0, among 31 errors
+the core takes 6 and 7 as Freeze        switching: command 6 over Freeze: STATUS selects 1,
+                                        expected 0, and the same for command 7
+======================================= =============================================================
+
+Wall time
+---------
+
+``make -C build/eco/src/tb bench`` without the patch (fb79ed9) and with
+it (2369039), run one after the other, one run at a time, with other
+jobs on the machine:
+
+==================================== ========== ========= ========== =========
+Run                                  Before (s) After (s) Before, ns After, ns
+==================================== ========== ========= ========== =========
+test=workload,seed=1                 8.34       8.58      155,009    155,009
+test=capacity,seed=2                 7.47       8.11      113,805    113,805
+test=switching,seed=3                10.12      10.60     342,884    345,059
+test=errors,seed=4                   7.65       7.76      266,073    266,073
+test=registers,seed=5                0.15       0.20      6,166      7,486
+test=reset_lengths,seed=6            0.92       1.01      17,214     18,699
+test=skew,seed=7                     10.09      10.30     273,923    273,923
+test=slip,seed=8                     9.80       10.40     342,756    342,756
+test=reset_lengths,seed=9            0.94       1.02      17,206     18,691
+test=alarm,seed=10                   5.08       5.26      136,563    136,563
+test=release_alarm,seed=24           6.18       6.59      136,453    136,453
+test=late_working,seed=12            12.56      13.38     274,286    274,286
+Twelve runs together                 79.30      83.21
+test=alarm,seed=32 (extra)           5.14       5.71      136,565    136,565
+test=multiframe_lock,seed=13 (extra) 27.28      25.51     1,340,057  1,340,057
+==================================== ========== ========= ========== =========
+
+The unchanged runs moved by up to 0.8 s between the two rounds, which
+is the load of the other jobs, and an earlier round under heavier load
+gave 94.98 s before and 86.72 s after. The simulator's CPU time, as the
+median of three runs of each build taken in turn, is steadier. Both
+builds were made with the bench's own compile command:
+
+========================== ========== =========
+Run                        Before (s) After (s)
+========================== ========== =========
+test=switching,seed=3      10.16      10.34
+test=registers,seed=5      0.145      0.171
+test=reset_lengths,seed=6  0.939      1.016
+test=reset_lengths,seed=9  0.944      0.993
+========================== ========== =========
+
+The sign-off bench check of the ECO level gave 46 s for the runs in all
+both without the patch and with it (46.2 and 45.7 s in its report).
+
+Not covered
+-----------
+
+A group that leaves rejoins only at a frame start of the running group,
+and the switching run's frame starts 3 and 4 belong to its existing
+cases. One more frame would cost about 105 us of traffic, over 3 s.
+So a signal fail of the standby while Freeze stands is not covered, and
+neither is a signal fail of working that recovers while held. The
+recovery while held on working is made with a degrade, which the
+wait-to-restore rules treat as a fail, and the held fail of the
+selected group comes at the end of the run, with no recovery.
+
+The core reset row of the reset table is checked at the register level
+only. That Freeze stands again and holds working once the groups join,
+and that the output stays invalid if protection joins first, both need
+a release after the core reset, more than a frame of traffic. No run
+has Freeze in non-revertive mode.
+
+The bench cannot see on which core edge the core takes Freeze, so the
+sweep shows only that both outcomes occur near the switch and that the
+group seen is held. Its placement rests on the lag of a manual switch,
+and the limits of five hclk cycles leave about 12 ns either way.
+
+The 150 ns bound on a switch when Freeze is lifted is the bench's own
+(the interface specification gives 30 ns for the core to take a
+command). The switches came 14 to 17 ns after the write, and 21 ns after
+``hresetn``.
+
+The gate-level runs and the coverage and mutant checks of the ECO level
+were not run with the new cases.
+
+Open point in the specification
+-------------------------------
+
+Section Selector of the specification starts a wait to restore "only
+while protection is selected because of the working group". The Freeze
+subsection of the interface specification computes it as with no
+command, from the selection held. The case "Degrades held on protection"
+reaches protection by a forced switch, writes Freeze over it, and only
+then has working degrade and recover. The interface specification gives
+a wait to restore there, and the patched RTL started one (request 7), as
+the bench expects. Whether a protection selection that a forced switch
+made counts as "because of the working group" is left open by the
+specification's wording, and it could say so.
