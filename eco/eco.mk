@@ -151,11 +151,11 @@ eco: eco-gds eco-equivalence
 # They run in a make of their own on the ECO's folder, which takes its
 # databases as built, so that the release's stage rules are never applied
 # to that folder.
-ECO_BUILT = $(addprefix -o $(ECO_FLOW_DIR)/,7_1_eco.odb 7_1_eco.def 7_1_eco.spef 8_finish.odb final.def final.v final.gds)
+ECO_BUILT = $(addprefix -o $(ECO_FLOW_DIR)/,7_1_eco.odb 7_1_eco.def 7_1_eco.spef 8_finish.odb final.def final.v final.gds \
+  reports/scan_chains.rpt)
 ECO_OWN_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) $(ECO_BUILT) \
-  SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
   -o $(ECO_SYNTH_NETLIST) -o $(FLOW_DIR)/8_finish.odb \
-  FOUR_STATE_DIR=$(ECO_DIR)/sim_four_state SCAN_DIR=$(ECO_DIR)/sim_scan
+  FOUR_STATE_NETLIST=$(ECO_SYNTH_NETLIST) FOUR_STATE_DIR=$(ECO_DIR)/sim_four_state SCAN_DIR=$(ECO_DIR)/sim_scan
 
 .PHONY: eco-own-checks
 eco-own-checks: eco-gds
