@@ -321,3 +321,46 @@ IR checks passed (run record *Where the cells and the power go*, release
      - The gated RTL gives sign-off's mutant check a new draw, with three survivors that the released bench does not catch: 4 (a delay-line ``fs_plus2`` bit stuck at 0), 7 (a shadow gate's test enable stuck at 1) and 108 (an aligner select stuck at 0)
      - None in this job: the bench stays as released. The check passes (27 of 30 and 18 of 20; 26 of 30 by the design's own bench, against 85%), and the survivors are listed as pending. After the release the bench gained a CRC error on lane 1 alone, bounds on both fields of ``SKEW``, and a release of protection alone with working back late, and the check caught all three (28 of 30 by the design's own bench, 19 of 20)
      - bench ``slip`` and ``late_working``; run record *Bench cases for the mutant survivors*
+
+Freeze command as an ECO
+------------------------
+
+One reading of the release 1.2 plan against the requirements, the
+released RTL and flow and the sign-off command's notes on ECOs, before
+the job began, found cases ER-1 to ER-4. Case ER-5 was found while the
+ECO was made. Each changed the plan or the documents as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ER-1
+     - high
+     - Revertive, working selected, ``COMMAND`` 5. Working fails and recovers while frozen. The plan showed the request and the wait to restore as without Freeze, which needs a shadow selection on protection and a running wait to restore. Lifting Freeze a minute later would then move healthy traffic to protection and back four minutes later, two switches made only by the command, and the shadow register is a new flop that the frozen clock tree refuses
+     - The hold-off filters and the conditions run as without Freeze, and the request in force and the wait to restore follow the selection actually held, as the selector computes them. Freeze is one term of the decision register's load and adds no register (interface specification, Freeze)
+     - a fail and recovery while frozen on each group in the patched bench's switching run (run record *Freeze bench cases*); ``[frozen] clock_tree`` at the ECO level
+   * - ER-2
+     - medium
+     - The plan added a Freeze run to a bench list that already holds the twelve runs sign-off allows, and asked the survivors' cases to keep within 40 s, which the twelve runs already exceed (63 to 88 s). A thirteenth run fails sign-off's design check at every landing
+     - The survivors' and the Freeze cases join existing runs (slip, late_working; switching, reset_lengths, registers), the list keeps twelve runs, and each run's time is given before and after
+     - sign-off's design and bench checks at both levels; run records *Bench cases for the mutant survivors* and *Freeze bench cases*
+   * - ER-3
+     - high
+     - The plan repaired timing after the ECO's detailed routing and then wrote the GDS. A buffer or resize from that repair has pins without wires, so sign-off's routing check finds opens and LVS fails, and the only extraction at that point is release 1.1's, without the rerouted nets
+     - Edits and repair in one incremental round before detailed routing, as the release's ECO stage orders it; then extraction of the routed ECO layout and a second timing, with a second round before fill at any end that misses
+     - ``flow/functional_eco.tcl`` and ``flow/functional_eco_timing.tcl``; sign-off's routing, LVS and slack at the ECO level; run record *ECO 1*
+   * - ER-4
+     - medium
+     - Goals of twice the cone's estimate on ``cells_added`` and ``nets_rerouted``. The cone is a few cells and about five nets, while the router also moves neighbours and clock trunks, and hold repair adds cells outside the cone. A correct ECO would fail its own goals
+     - The bounds come from a trial ECO run (7 cells added, 5 removed, 31 nets rerouted) with a stated margin: 20 repair cells, 5 more dead cells, twice the rerouted nets
+     - sign-off's frozen figures and goals at the ECO level, trial and release runs (run record *ECO 1*)
+   * - ER-5
+     - low
+     - The plan and the specification placed the selector and its decision register at the notch's inside corner, and the ECO plan read that corner's congestion for the patch. In release 1.1 the placer kept the selector beside the register block on the south edge (mean of its registers at 149, 56 um), about 130 um from the corner
+     - The specification's floorplan and selector sections give the placed locations beside the plan. The ECO reads the track usage both at the inside corner and beside the decision register before placing (``make eco-room``), and places the patch beside the registers it feeds
+     - ``make eco-room``; run record *ECO 1*

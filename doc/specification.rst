@@ -396,9 +396,13 @@ are (run record *ECO 1*). The release model (section Model checking) has
 no commands and lets the selection move to any joined group at any time,
 so a selection that Freeze holds is already one of its behaviours.
 
-The decision register sits at the inside corner and feeds twelve select
-registers, six along each notch edge, each serving 22 bits of its output
-lane's data. All twelve load on the same edge, so both output lanes change
+The decision register feeds twelve select registers, six along each
+notch edge, each serving 22 bits of its output lane's data. The plan put
+it at the inside corner, but the placer keeps it with the rest of the
+selector beside the register block, which holds its configuration and
+reads its status (release 1.1: around x = 149 um, y = 56 um, from the
+final DEF of commit 6c7ea07), so its wires to the select registers are
+long and meet the clock all the same. All twelve load on the same edge, so both output lanes change
 group in the same cycle. Because every lane in service unpacks the same
 block pair in the same cycle, any cycle is a block boundary. Synthesis
 keeps the twelve registers apart.
@@ -775,6 +779,13 @@ Lower half                      lanes 1 and 3 in the same west-to-east order, th
 Inside corner                   aligner, selector, select decision, core_clk entry
 South edge, east part           register block, hclk, test ports
 =============================== ===================================================
+
+The table is the plan. In release 1.1 the placer kept the selector with
+the register block on the south edge, the aligner's registers along the
+notch's south edge (means of their placed locations from the final DEF
+of commit 6c7ea07: selector 149, 56 um; register block 139, 32 um;
+aligner 141, 149 um), and the core_clk entry buffer at the inside corner
+(80, 177 um).
 
 On the west edge the lanes sit from north to south in the order 0, 2, 1,
 3. Each lane's two 256x128 macros face each other across a channel that
