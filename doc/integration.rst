@@ -14,6 +14,17 @@ Hand-off views
 ``build/handoff``. The views are rebuilt from the committed sources and are
 not kept in the repository.
 
+Release 1.2 is the layout of ECO 1, which adds the Freeze command to
+release 1.1 (interface specification, Freeze). Its views come from
+``make eco-handoff`` into ``build/eco/handoff``, with the same files and
+checks. The ECO adds seven cells and removes five inside the block, and
+keeps every port, pin, blockage and the clock tree, so the abstract of
+release 1.2 is byte for byte that of release 1.1. A top that has placed
+release 1.1 takes release 1.2 without a change to its floorplan. Its
+timing models, netlist, SPEF and GDS change and must be taken anew.
+Software that writes ``COMMAND`` = 5 gets Freeze on release 1.2 and no
+command on release 1.1, which the ``ID`` register does not tell apart.
+
 ============================== ======================================================
 File                           Contents
 ============================== ======================================================

@@ -177,7 +177,7 @@ eco-handoff: eco-gds
 	  GRAY_REPORT=$(ECO_FLOW_DIR)/reports/gray_report.rpt handoff
 	$(MAKE) --no-print-directory eco-handoff-compare
 
-eco-handoff-compare:
+eco-handoff-compare: $(HANDOFF_DIR)/tuff_fps.lef
 	@for view in tuff_fps.lef; do \
 	  if cmp -s $(HANDOFF_DIR)/$$view $(ECO_HANDOFF_DIR)/$$view; then \
 	    echo "$$view: the ECO's equals the release's"; \
