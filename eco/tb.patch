@@ -25,6 +25,15 @@
    task automatic set_control(bit revertive, bit sd_enable);
      cfg_revertive = revertive;
      cfg_sd_enable = sd_enable;
+@@ -923,7 +936,7 @@
+     longint f3;
+     longint f4;
+     longint tick;
+-    watchdog_ns = 360 * 1000;
++    watchdog_ns = 600 * 1000;
+     cfg_holdoff = 10;
+     cfg_wtr = 20;
+     lane_align = 1'b1;
 @@ -1066,6 +1079,7 @@
      wait_output_group(WORKING, 1000, t1);
      expect_model("manual switch cleared");
@@ -41,11 +50,12 @@
  
      // Before frame 4: standby fails, then a forced switch and a working failure in its joining window
      f4 = frame_time_ps(0, 4);
-@@ -1131,6 +1146,293 @@
+@@ -1131,6 +1146,385 @@
      reg_write(REG_INT_STATUS, 32'h07);
      reg_expect(REG_INT_STATUS, 32'h00, 32'h1F);
      check(irq === 1'b0, "irq high with INT_MASK clear");
 +    freeze_failed_group();
++    freeze_rejoin();
 +  endtask
 +
 +  // Freeze against requests, commands over it and it over them, lifting it, and hresetn. Runs
@@ -296,8 +306,7 @@
 +    check($time < frame_time_ps(0, 4) - 20 * US, "Freeze cases overran the fail of the standby before frame 4");
 +  endtask
 +
-+  // Selected group failing while held. Working cannot rejoin afterwards, because the run has no
-+  // frame start left.
++  // Selected group failing while held. Working stays out until the release at frame 5.
 +  task automatic freeze_failed_group();
 +    longint t0;
 +    longint t1;
@@ -332,10 +341,102 @@
 +    expect_model("lockout over Freeze with working not joined");
 +    expect_switch_count("Freeze, end");
 +    reg_expect(REG_INT_STATUS, 32'h1, 32'h1);
++  endtask
++
++  // Fails of the selected group while held, and their recovery. Working is still out from the case
++  // before, so protection's fail leaves no group joined and both are released together at frame 5.
++  // Working then fails alone and rejoins at frame 6, the only frame start that protection leaves.
++  task automatic freeze_rejoin();
++    longint t0;
++    longint t1;
++    longint tick;
++    longint pairs;
++    longint f5;
++    longint f6;
++    logic [31:0] switches;
++    tick = tick_ps();
++    f5 = frame_time_ps(0, 5);
++    f6 = frame_time_ps(0, 6);
++
++    // Protection held, then it fails as well
++    set_freeze();
++    expect_model("Freeze on protection, working out");
++    reg_read(REG_SWITCHES, switches);
++    reg_write(REG_INT_STATUS, 32'h7);
++    reg_expect(REG_INT_STATUS, 32'h0, 32'h7);
++    sb.allow_gap(1);
++    sb.release_only = 1'b1;
++    t0 = $time;
++    rx_status[2][0] = 1'b0;
++    cond_joined[PROTECTION] = 1'b0;
++    wait_ns(200);
++    pairs = sb.pairs;
++    wait_until_ps(t0 + (cfg_holdoff + 2) * tick);
++    expect_model("Freeze on protection, protection failed");
++    reg_expect(REG_STATUS, 32'h0201, 32'h0701);
++    check(sb.pairs == pairs && sb.group == PROTECTION,
++          $sformatf("Freeze on a failed protection group: %0d pairs from group %0d", sb.pairs - pairs, sb.group));
++    reg_expect(REG_SWITCHES, switches);
++    reg_expect(REG_INT_STATUS, 32'h4, 32'h7);
++
++    // Both released at frame 5. The request before was protection's fail, not working's, so no
++    // wait to restore starts and lifting Freeze returns to working at once.
++    rx_status[2][0] = 1'b1;
++    wait_until_ps(f5 - 2 * US);
++    expect_model("Freeze on protection, both groups out");
++    wait_output_group(PROTECTION, (f5 - $time) / NS + 5000, t1);
++    check(t1 > f5, "output back before frame 5");
++    cond_joined = '{1'b1, 1'b1};
++    expect_model("Freeze on protection, both released");
++    reg_expect(REG_STATUS, 32'h0007, 32'h1F07);
++    reg_expect(REG_SWITCHES, switches);
++    t0 = $time;
++    set_command(CMD_NONE);
++    wait_output_group(WORKING, 1000, t1);
++    check_delay("return on lifting Freeze after protection rejoined", t0, t1, 0, 150 * NS);
++    expect_model("Freeze lifted after protection rejoined");
++    sb.allow_gap(0);
++    expect_switch_count("Freeze, release");
++
++    // Working held and failed, then rejoined at frame 6 with no wait to restore
++    reg_read(REG_SWITCHES, switches);
++    reg_write(REG_INT_STATUS, 32'h7);
++    reg_expect(REG_INT_STATUS, 32'h0, 32'h7);
++    set_freeze();
++    sb.allow_gap(1);
++    t0 = $time;
++    rx_status[1][0] = 1'b0;
++    cond_joined[WORKING] = 1'b0;
++    wait_ns(200);
++    pairs = sb.pairs;
++    wait_until_ps(t0 + (cfg_holdoff + 2) * tick);
++    expect_model("Freeze on working, working failed before frame 6");
++    reg_expect(REG_STATUS, 32'h0400, 32'h0701);
++    check(sb.pairs == pairs && sb.group == WORKING,
++          $sformatf("Freeze on a failed working group: %0d pairs from group %0d", sb.pairs - pairs, sb.group));
++    rx_status[1][0] = 1'b1;
++    wait_until_ps(f6 - 2 * US);
++    expect_model("Freeze on working, working waits for frame 6");
++    wait_output_group(WORKING, (f6 - $time) / NS + 5000, t1);
++    check(t1 > f6, "working back before frame 6");
++    cond_joined[WORKING] = 1'b1;
++    working_cleared();
++    expect_model("Freeze on working, working rejoined");
++    reg_expect(REG_STATUS, 32'h0000, 32'h1F01);
++    wait_ps(3 * tick);
++    reg_expect(REG_STATUS, 32'h0000, 32'h1F01);
++    set_command(CMD_NONE);
++    wait_ps(3 * tick);
++    expect_model("Freeze lifted after working rejoined");
++    reg_expect(REG_SWITCHES, switches);
++    reg_expect(REG_INT_STATUS, 32'h2, 32'h7);
++    sb.allow_gap(0);
++    sb.release_only = 1'b0;
++    expect_switch_count("Freeze, rejoin");
    endtask
  
    task automatic wait_ps(longint t);
-@@ -1350,6 +1652,7 @@
+@@ -1350,6 +1744,7 @@
      end
      reg_write(REG_HOLDOFF, 0);
      command(CMD_NONE);
@@ -343,7 +444,7 @@
  
      // Core side in reset: core registers answer ERROR, the register file keeps working
      reg_write(REG_HOLDOFF, 32'h77);
-@@ -1416,6 +1719,45 @@
+@@ -1416,6 +1811,45 @@
      lane_enable[0] = 1'b0;
    endtask
  
@@ -389,7 +490,7 @@
    // Resets of single domains in mid-traffic
    task automatic pulse_rx_reset(int n, longint length_ps);
      rx_rst_n[n] = 1'b0;
-@@ -1563,6 +1905,59 @@
+@@ -1563,6 +1997,59 @@
      expect_all_counters_zero("all resets together");
      reg_expect(REG_INT_STATUS, 0);
      check(irq === 1'b0, "irq high after all resets");
