@@ -58,6 +58,19 @@ held                                     Past the hold-off the request is 4, wor
                                          ``INT_STATUS[1:0]`` reads 10. Lifting Freeze moves to
                                          protection within 150 ns, and LO written over a new Freeze
                                          cannot select working, which is not joined.
+Protection fails, held     switching     next, with working still out. Freeze on protection, then lane
+                                         2 loses block lock. Past the hold-off the request is 2,
+                                         protection stays selected, no pair reaches the output,
+                                         ``SWITCHES`` stays and ``INT_STATUS[2:0]`` reads 100. Both
+                                         groups are released together at frame 5 and protection is
+                                         held with no request. Lifting Freeze returns to working
+                                         within 150 ns.
+Working fails and rejoins, switching     Freeze on working, then lane 1 loses block lock. Past the
+held                                     hold-off the request is 4, working stays selected and no
+                                         pair reaches the output. Working rejoins at frame 6, where
+                                         the output resumes from working. ``STATUS[12:8]`` reads 0
+                                         then and three ticks later, lifting Freeze moves nothing,
+                                         ``SWITCHES`` stays and ``INT_STATUS[2:0]`` reads 010.
 Register level             registers     ``COMMAND`` reads 5 once the core has taken it, and
                                          ``STATUS[10:8]`` reads 2 (no group is joined). Freeze, 6 and 7
                                          each replace a lockout and read back. Back to back, LO then
@@ -99,13 +112,26 @@ frame start. The first eight run from 153 to 168 us, before the fail at
 standby's fail at 322 us ahead of frame 4. Each checks that it ends in
 time. ``hresetn`` falls 9 us after frame 2's third overhead block, so the
 group numbers are written again long before frame 3 checks them. Only the
-last case adds simulated time (seed 3, commit 2369039).
+case "Selected group fails, held" added simulated time at commit 2369039.
+
+The two cases after it need frame starts of their own, because a group
+that fails comes back only when it joins or is released at a frame start.
+The working group's rejoin under Freeze needs protection running, and the
+protection group's recovery needs working running or both groups out, so
+the two cannot share one frame start. The protection case therefore uses
+the working fail that the case before leaves behind, so that no group is
+joined and both are released at frame 5. The working case then rejoins at
+frame 6. This costs two frames, and the switching run now ends at
+552,951 ns instead of 345,059 ns (seed 3, commit 0f400fd). Its watchdog
+went from 360 to 600 us to make room. While the selected group is out the
+output is invalid, so the scoreboard sees only 1,429 more valid pairs over
+those 208 us.
 
 Pass on the RTL with Freeze
 ---------------------------
 
 ``make -C build/eco/src/tb bench`` with the patch of commit 2369039
-passed every run, and the switching run prints::
+passed every run, and the switching run printed::
 
   switch on lifting Freeze: 17 ns, allowed 0 to 150 ns
   return on lifting Freeze: 14 ns, allowed 0 to 150 ns
@@ -118,6 +144,18 @@ passed every run, and the switching run prints::
 Switching also passed at seeds 1, 2 and 4 to 8, and registers and
 reset_lengths at seeds 1 to 10. ``make signoff-bench-eco1`` at the same
 commit passed lock, design and bench (20 of 20).
+
+With the patch of commit 0f400fd, ``make -C build/eco/src/tb bench`` passed
+all twelve runs and both extra ones. The switching run now prints::
+
+  switch on lifting Freeze from a failed group: 14 ns, allowed 0 to 150 ns
+  return on lifting Freeze after protection rejoined: 14 ns, allowed 0 to 150 ns
+  run switching: 552951 ns, 587509 core cycles, 159140 valid pairs, 66 switches, 6 restarts
+  BENCH PASS
+
+Switching also passed at seeds 1, 2 and 4 to 8 with that patch. The
+registers and reset_lengths runs were not repeated at other seeds, and the
+sign-off bench check of the ECO level was not run again.
 
 Fail on the RTL without Freeze
 ------------------------------
@@ -155,7 +193,22 @@ Freeze at a switch         Freeze five cycles before a switch did not hold worki
 Selected group fails,      Freeze on working, working failed: STATUS selects 1, expected 0.
 held                       Freeze on a failed working group: 286 pairs from group 1.
                            register 0x04c reads 0x00000053, expected 0x00000052
+Protection fails, held     no output from group 1 within 6845 ns of 444854 ns. output back
+                           before frame 5. Freeze on protection, both released: STATUS selects
+                           0, expected 1. register 0x040 reads 0x00000006, expected 0x00000007
+                           (mask 0x00001f07). register 0x04c reads 0x00000054, expected
+                           0x00000053
+Working fails and rejoins, Freeze on working, working failed before frame 6: STATUS selects 1,
+held                       expected 0. Freeze on a failed working group: 317 pairs from group 1.
+                           Freeze on working, working waits for frame 6: STATUS selects 1,
+                           expected 0. register 0x04c reads 0x00000056, expected 0x00000054
 ========================== ====================================================================
+
+The last two rows come from the patch of commit 0f400fd, run on that RTL
+the same way, where switching ended with 51 errors at 554,781 ns. The step
+where protection fails while held passed there, because with no group
+joined the selection cannot move with or without Freeze. Only the release
+at frame 5 tells the two designs apart in that case.
 
 The register-level and reset checks pass on that RTL, because with no
 group joined Freeze holds nothing that no command would not hold. Nor
@@ -225,20 +278,28 @@ test=reset_lengths,seed=6  0.939      1.016
 test=reset_lengths,seed=9  0.944      0.993
 ========================== ========== =========
 
+The cases of commit 0f400fd cost the switching run about 9.6 s. It was
+run alone with the patch of commit e2db4e9 and then with that of 0f400fd,
+with other jobs on the machine. The twelve runs of the bench at 0f400fd
+took 93.46 s together:
+
+================================= ========== ========= ========== =========
+Run                               Before (s) After (s) Before, ns After, ns
+================================= ========== ========= ========== =========
+test=switching,seed=3, alone      10.51      20.08     345,059    552,951
+test=switching,seed=3, in bench              20.09                552,951
+================================= ========== ========= ========== =========
+
 The sign-off bench check of the ECO level gave 46 s for the runs in all
 both without the patch and with it (46.2 and 45.7 s in its report).
 
 Not covered
 -----------
 
-A group that leaves rejoins only at a frame start of the running group,
-and the switching run's frame starts 3 and 4 belong to its existing
-cases. One more frame would cost about 105 us of traffic, over 3 s.
-So a signal fail of the standby while Freeze stands is not covered, and
-neither is a signal fail of working that recovers while held. The
-recovery while held on working is made with a degrade, which the
-wait-to-restore rules treat as a fail, and the held fail of the
-selected group comes at the end of the run, with no recovery.
+A signal fail of the standby while Freeze stands is not covered. The
+held fail of protection recovers only by a release of both groups, not
+by a join with working running, and the held fail of working only by a
+join with protection running.
 
 The core reset row of the reset table is checked at the register level
 only. That Freeze stands again and holds working once the groups join,
@@ -261,6 +322,16 @@ were not run with the new cases.
 
 Open point in the specification
 -------------------------------
+
+In the case "Protection fails, held", working's fail clears at the release
+of frame 5 while protection is held. The bench first expected a wait to
+restore there (request 7), from the interface specification's rule that
+the wait follows a clear of working's fail. The patched RTL started none
+and returned to working as soon as Freeze was lifted. That agrees with
+section Selector of the specification, which starts the wait only while
+protection is selected because of the working group, and here the request
+in force before the release was the fail of protection (2). The bench now
+expects no wait. The interface specification could state this case.
 
 Section Selector of the specification starts a wait to restore "only
 while protection is selected because of the working group". The Freeze
