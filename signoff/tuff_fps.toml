@@ -1,6 +1,11 @@
 include = "signoff/tuff_fps.limits.toml"
 design = "design.json"
 
+# The twelve bench runs take 80 to 95 s against the 40 s that sign-off
+# plans for, so the runs on the netlists take about an hour; the time-outs
+# are doubled to leave room for it
+patience = 2
+
 [files]
 synth = "build/synth/tuff_fps.v"
 def = "build/flow/final.def"
