@@ -298,6 +298,26 @@ the L outline's. A run's record is the .rst file named in its row.
      - n/a
      - n/a
      - freeze_bench.rst
+   * - 29
+     - ECO 1 trial on release 1.1's layout (commit 541b76d): sign-off layout, logic and timing checks, own checks, hand-off
+     - 12
+     - 67.3
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 47,057
+     - eco1.rst
+   * - 30
+     - sign-off, make signoff at both levels with the record renewed, release 1.2 candidate
+     - 12
+     - @SETUP@
+     - 0
+     - @HOLD@
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (release 1.2)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with
