@@ -99,7 +99,8 @@ the proof about three minutes.
    :width: 360px
 
 The first picture marks the patch in the whole block, the second shows
-its cells (highlighted) and their nets.
+its cells (highlighted) and their nets. Both are drawn from the ECO's
+final DEF by ``make eco-picture`` (``flow/eco_picture.tcl``).
 
 What the ECO changed
 --------------------
