@@ -5,9 +5,11 @@ include = "signoff/tuff_fps_eco1.limits.toml"
 design = "build/eco/src/design.json"
 
 # The twelve bench runs take 80 to 95 s against the 40 s that sign-off
-# plans for, so the runs on the netlists take about an hour; the time-outs
-# are doubled to leave room for it
-patience = 2
+# plans for. The patched switching run carries two more frames for the
+# held signal fails (553 us of traffic), and on the final netlist it had
+# no verdict after 20 minutes at twice the time-outs, so they are
+# quadrupled here
+patience = 4
 
 [files]
 synth = "build/eco/synth/tuff_fps.v"
