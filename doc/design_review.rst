@@ -343,12 +343,12 @@ ECO was made. Each changed the plan or the documents as below.
      - high
      - Revertive, working selected, ``COMMAND`` 5. Working fails and recovers while frozen. The plan showed the request and the wait to restore as without Freeze, which needs a shadow selection on protection and a running wait to restore. Lifting Freeze a minute later would then move healthy traffic to protection and back four minutes later, two switches made only by the command, and the shadow register is a new flop that the frozen clock tree refuses
      - The hold-off filters and the conditions run as without Freeze, and the request in force and the wait to restore follow the selection actually held, as the selector computes them. Freeze is one term of the decision register's load and adds no register (interface specification, Freeze)
-     - a fail and recovery while frozen on each group in the patched bench's switching run (run record *Freeze bench cases*); ``[frozen] clock_tree`` at the ECO level
+     - a fail and recovery while frozen on each group in the patched bench's switching run (run record *Freeze cases of the bench*); ``[frozen] clock_tree`` at the ECO level
    * - ER-2
      - medium
      - The plan added a Freeze run to a bench list that already holds the twelve runs sign-off allows, and asked the survivors' cases to keep within 40 s, which the twelve runs already exceed (63 to 88 s). A thirteenth run fails sign-off's design check at every landing
      - The survivors' and the Freeze cases join existing runs (slip, late_working; switching, reset_lengths, registers), the list keeps twelve runs, and each run's time is given before and after
-     - sign-off's design and bench checks at both levels; run records *Bench cases for the mutant survivors* and *Freeze bench cases*
+     - sign-off's design and bench checks at both levels; run records *Bench cases for the mutant survivors* and *Freeze cases of the bench*
    * - ER-3
      - high
      - The plan repaired timing after the ECO's detailed routing and then wrote the GDS. A buffer or resize from that repair has pins without wires, so sign-off's routing check finds opens and LVS fails, and the only extraction at that point is release 1.1's, without the rerouted nets

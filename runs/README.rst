@@ -309,11 +309,21 @@ the L outline's. A run's record is the .rst file named in its row.
      - 47,057
      - eco1.rst
    * - 30
-     - sign-off, make signoff at both levels with the record renewed, release 1.2 candidate
+     - sign-off, make signoff at both levels with the record renewed (e7e7f4c): base SIGNOFF PASS, ECO level FAIL on gatesim (time-out)
      - 12
-     - @SETUP@
+     - 67.3
      - 0
-     - @HOLD@
+     - 8.5
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (release 1.2)
+   * - 31
+     - sign-off, --release at both levels on run 30's build (a8315cf): SIGNOFF PASS at both levels
+     - 12
+     - 67.3
+     - 0
+     - 8.5
      - 0
      - 0
      - 47,057

@@ -5,7 +5,7 @@ Release 1.2 adds the Freeze command (interface specification, Freeze)
 to release 1.1 as a functional ECO on its routed layout. The released
 RTL, constraints and flow stay as they are, and ``make eco`` takes the
 release's final database from ``make gds`` and changes it. Figures are
-from the build of commit @COMMIT@ unless a row names another.
+from the build of commit e7e7f4c (the clean build of the release 1.2 sign-off run; the trial build of commit 541b76d gave the same cone, placement and timing) unless a row names another.
 
 The patch
 ---------

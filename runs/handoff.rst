@@ -434,3 +434,28 @@ each timer on the flat block with the check's SDC (not a make target).
 Every difference over 1.01 ps is on hclk, and no check is more than
 0.17 ps optimistic. The pending list keeps the failure open under
 ``handoff_open_timer``.
+
+Release 1.2
+-----------
+
+``make eco-handoff`` on the clean build of the release 1.2 sign-off run
+(commit e7e7f4c) built every view from the ECO's final database into
+build/eco/handoff and ran the same checks and the top trial (11 minutes,
+exit 0)::
+
+  PASS  gds                      build/eco/handoff/tuff_fps.gds equals build/eco/flow/final.gds
+  PASS  ports                    947 ports in the netlist, 947 signal pins, 0 ports without a pin, 0 pins without a port, 0 pins without a shape
+  PASS  parasitics               0 signal nets without parasitics, 0 partly annotated
+  largest difference at SS: 1.41 ps over 1866 port checks
+  largest difference at TT: 0.78 ps over 1866 port checks
+  largest difference at FF: 0.92 ps over 1866 port checks
+  HANDOFF CHECK PASS
+  TOP TRIAL PASS
+  tuff_fps.lef: the ECO's equals the release's
+
+The GDS of release 1.2 has the SHA-256 79a36c36...b72a1e. The abstract
+equals release 1.1's byte for byte, since the ECO keeps every port, pin
+and blockage. The constraints' port budgets read as at release 1.1
+(worst port hold 8.02 ps hand-off and 8.35 ps own in functional mode).
+The open-timer comparison was not run on release 1.2. The ECO's cells
+read and feed core_clk registers only, so they lie on no port's path.

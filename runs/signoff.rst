@@ -415,7 +415,7 @@ on the global routes with ``scan_en`` free (14 cells), and the next build
   figures: power_mw=62.791 period_ns=0.94118 setup_slack_ns=0.067373 hold_slack_ns=0.008464
 
 Ninth run: release 1.1 candidate, with the record renewed
---------------------------------------------------------
+---------------------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
 df34431, with an empty build folder and an empty HOME. Its final DEF is
@@ -503,3 +503,114 @@ signoff/pending lists them.
 Not checked in these runs: the off-list bench targets ``make -C tb
 covered`` and ``multiframe``, multiframe_lock at gate level, and the
 hand-off models in OpenSTA (``make handoff-check-open-timer``).
+
+Release 1.2: ECO 1 at both levels
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
+e7e7f4c, with an empty build folder and an empty HOME, rebuilt release
+1.1's layout from its unchanged RTL, constraints and flow, made ECO 1 on
+it, and ran the whole sign-off and the project's own checks at both
+levels, renewing the record of each (runs/signoff.csv). Release 1.1's
+final DEF came out byte for byte as released::
+
+  904464e688eef92bcfa773d86f7f27da  build/flow/final.def
+  0ee0e89789219a0460c9a6f955104b26  build/eco/flow/final.def
+
+At the base level the run gave::
+
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tuff_fps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same layout figures as release 1.1's tenth run (setup 67.4 ps
+at SS, hold 8.5 ps func and 9.2 ps shift at FF, 67,846 placed cells,
+62.8 mW) and the same values of the recorded figures, so runs/signoff.csv
+kept its base rows. The bench now holds the cases for mutants 4, 7 and
+108: mutants 29 of 30 of the draw (96.7%; 93.3% by the design's own
+bench, where mutant 17 needs the extra bench; survivor 14, answered by
+``make mutant-proofs``) and 19 of 20 of the control draw (95%; survivor
+100, answered the same way), coverage 98.8% of lines and 98.4% of
+branches. The bench's twelve
+runs took 52 s in sign-off's bench check, and the netlist runs 3,193 s.
+
+At the ECO level every check passed but one::
+
+  PASS  frozen       7 of 7 items passed, 306 s
+  PASS  goals        5 of 5 items passed, 0 s
+  FAIL  gatesim      18 of 24 items passed, 4555 s
+          fail final/test=switching,seed=3: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL tuff_fps_eco1 (not signed off): 28 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+The patched switching run carries two more frames than the released one
+for the held signal fails of each group (553 us of traffic against
+345 us). On the final netlist it had no verdict within the doubled
+time-outs, while two whole sign-off runs and a CI run shared the
+machine, and the netlist runs after it were not started. The synthesized
+netlist's runs all passed. The ECO level's time-outs are quadrupled at
+commit 58f77f8, which changes nothing else, and its release bars below
+ran the netlist runs again on the same build.
+
+The figures of the ECO level: setup 67.3 ps at SS (func), hold 8.5 ps
+(func) and 8.8 ps (shift) at FF, 67,848 placed cells (7 added, 5 removed,
+none moved or resized), 32 nets rerouted, 62.8 mW, IR drop 1.02%, clock
+skew 30.6 ps, no router or DRC violation, LVS 7 of 7, equivalence of the
+final netlist with the patched synthesis and of the patched RTL with the
+final netlist, and the frozen ports, pins, pin order, outline, clock tree
+and placement. Mutants 29 of 30 (93.3% by the design's own bench) and 19
+of 20 of the control draw, coverage as at the base level. The record's
+figures of the ECO level were written to runs/signoff.csv (commit
+a8315cf).
+
+The project's own checks passed on both layouts. On the ECO's they read
+the same as on release 1.1's:
+
+================= =========================================================
+Check             Result on both layouts
+================= =========================================================
+clock-report      PASS in both modes at SS, TT and FF; worst skew 60.3 ps
+                  (scan_clk, SS), insertion 336.4 ps at SS (rx_clk0)
+clock-slew        PASS in both modes at SS, TT and FF; worst pin 55.7 ps at
+                  SS against 65 ps
+gray-report       PASS, worst bit 208.4 ps, worst bit-to-bit skew 37.9 ps
+slvt-share        PASS, 1.92% of the logic cells
+check-floorplan   PASS, every pin on its edge, 16 chains
+sim-four-state    PASS, synthesized netlist (the patched one at the ECO
+                  level) from an unknown power-up, and final netlist with
+                  the test pins low from power-up
+sim-scan          PASS, 16 chains flushed
+================= =========================================================
+
+The whole target took 155 minutes, with the base level's release bars and
+a CI run beside it for its last 80 minutes, and ended with exit 2 for the
+ECO level's gatesim. On the same build ``make eco-handoff`` gave HANDOFF
+CHECK PASS and TOP TRIAL PASS, and its abstract equals release 1.1's
+byte for byte (run record *Hand-off checks*, Release 1.2).
+
+Release bars on the release 1.2 build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran at each level on the build of the release
+1.2 sign-off run, with an empty HOME and an ``--out`` of its own. The
+base level's run used the clone at e7e7f4c, whose base record the whole
+run had left unchanged. For the ECO level's run the clone was brought to
+58f77f8 with the renewed record, the content of a8315cf:
+
+================ ========================================================== ==========
+Level            Verdict                                                    Time
+================ ========================================================== ==========
+tuff_fps         SIGNOFF PASS tuff_fps: 29 passed; record 22 of 22           91 min
+tuff_fps_eco1    SIGNOFF PASS tuff_fps_eco1: 30 passed; record 22 of 22      61 min
+================ ========================================================== ==========
+
+The base level's run started once the whole run had written that level's
+record, and ran beside the rest of the ``make signoff`` target. At the
+ECO level the patched switching run took 1,608 s a start on the final
+netlist, within the quadrupled time-outs, and every netlist run passed
+(gatesim 24 of 24).
+
+At a release the extra bench no longer counts, so at both levels mutant
+17 joins the survivors and the bars are met by the design's own bench
+alone (28 of 30, 19 of 20 in control logic). Not checked in these runs:
+the off-list bench targets, the hand-off models in OpenSTA at release 1.2
+(``make handoff-check-open-timer``), and multiframe_lock at gate level.
