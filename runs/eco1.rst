@@ -32,8 +32,11 @@ has. The result is the edit list ``build/eco/patch/edits.tcl``::
 The seven cells are two AO32x1, an AO332x1, two AND2x2 and two INVx1.
 The random values only pick the patch. ``make eco-equivalence`` proves
 the ECO's final netlist equal to the patched RTL (eqcheck exit 0 in
-13 s), and ``make eco-equivalence-negative`` sees the same netlist
-unequal to the released RTL.
+13 s). Its negative, ``make eco-equivalence-negative``, compares the same
+netlist with the released RTL and asks for exit 1 (unequal). Run once on
+the build of this record, it ended inconclusive instead (exit 2 after
+810 s, "no relation between the registers was found"), so the negative
+fails as written and stands in signoff/pending.
 
 The round on the routed layout
 ------------------------------
