@@ -4,7 +4,7 @@
 $(ECO_SYNTH_NETLIST): $(ECO_SRC)/applied constraints/tuff_fps_func.sdc tools/synth.tcl tools/tools.mk
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_SOURCES))
 
-.PHONY: eco-synth eco-equivalence eco-equivalence-negative
+.PHONY: eco-synth eco-equivalence eco-equivalence-negative eco-equivalence-wrong-patch
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 # The ECO's final netlist against the patched RTL, in a make of its own
@@ -22,3 +22,13 @@ eco-equivalence-negative: $(ECO_FLOW_DIR)/final.v $(SYNTH_NETLIST)
 	! $(ECO_EQ_MAKE) -o $(SYNTH_NETLIST) EQ_PLACED_DIR=$(ECO_DIR)/eq_released $(ECO_DIR)/eq_released/equivalent
 	grep -q '^eqcheck exit 1 ' $(ECO_DIR)/eq_released/eqcheck.log
 	@echo "eco-equivalence-negative: the ECO's netlist differs from the released RTL"
+
+# A wrong patch must be found unequal to the patched RTL (exit 1): the
+# final netlist with one of the ECO's new gates changed from AND to OR
+eco-equivalence-wrong-patch: $(ECO_FLOW_DIR)/final.v $(ECO_SYNTH_NETLIST)
+	rm -rf $(ECO_DIR)/eq_wrong_patch
+	! $(ECO_EQ_MAKE) EQ_PLACED_DIR=$(ECO_DIR)/eq_wrong_patch EQ_PLACED_EDIT=tests/cases/eco_patch_gate_swap.sed \
+	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  $(ECO_DIR)/eq_wrong_patch/equivalent
+	grep -q '^eqcheck exit 1 ' $(ECO_DIR)/eq_wrong_patch/eqcheck.log
+	@echo "eco-equivalence-wrong-patch: the changed gate of the patch was found"
