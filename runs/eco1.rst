@@ -32,11 +32,17 @@ has. The result is the edit list ``build/eco/patch/edits.tcl``::
 The seven cells are two AO32x1, an AO332x1, two AND2x2 and two INVx1.
 The random values only pick the patch. ``make eco-equivalence`` proves
 the ECO's final netlist equal to the patched RTL (eqcheck exit 0 in
-13 s). Its negative, ``make eco-equivalence-negative``, compares the same
-netlist with the released RTL and asks for exit 1 (unequal). Run once on
-the build of this record, it ended inconclusive instead (exit 2 after
-810 s, "no relation between the registers was found"), so the negative
-fails as written and stands in signoff/pending.
+13 s). Two negatives ask for exit 1 (unequal).
+``make eco-equivalence-wrong-patch`` runs the same job on a copy of the
+final netlist in which one of the patch's gates, ``eco1_cell_6``, is an OR
+in place of an AND (``tests/cases/eco_patch_gate_swap.sed``): on the build
+of this record it ended unequal in 67 s, at ``hrdata[0]`` after 15
+cycles, so the proof sees a wrong patch. ``make eco-equivalence-negative``
+compares the unedited netlist with the released RTL. Run once on the
+build of this record, it ended inconclusive instead (exit 2 after
+810 s, "no relation between the registers was found", with a hint to
+name the resets, which the job leaves free), so that negative fails as
+written and stands in signoff/pending.
 
 The round on the routed layout
 ------------------------------
@@ -127,12 +133,28 @@ The ECO stage found 27 nets whose pins changed and took the wires off the
 20 old ones among them (the nets that the new cells read, and those of the
 moved register inputs and the removed gates); the seven new nets had no
 wires yet.
-Sign-off counts 32 rerouted nets, so the detailed router also moved a few
-neighbours; they were not traced net by net. The worst hold in shift
-mode at FF fell from 9.2 to 8.8 ps and the worst setup at SS from 67.4
-to 67.3 ps. The end behind the hold change was not traced; the touched
-ends themselves keep 56.8 ps of hold and 94.1 ps of setup in the flow's
-timer. Every other timing figure of sign-off is unchanged to 0.1 ps.
+Sign-off counts 32 rerouted nets. Compared net by net with the ECO
+stage's list (``functional_eco_nets.txt``) in the routed DEFs that
+sign-off's frozen check reads, the detailed router moved six neighbours
+(``_029878_``, ``_055720_``, ``_058009_`` to ``_058012_``) and rerouted one
+net of the list, ``_022282_``, exactly as before. One of the 27 is a clock
+leaf, ``clknet_leaf_132_core_clk``: it clocks the two changed registers,
+and the stage takes the wires off every net of a cell whose connections
+change.
+
+The worst hold in shift mode at FF fell from 9.2 to 8.8 ps and the worst
+setup at SS from 67.4 to 67.3 ps. The touched ends themselves keep
+56.8 ps of hold and 94.1 ps of setup in the flow's timer. The hold
+change was traced afterwards in sign-off's reports (timing, shift, FF)
+of both levels: the worst paths are the same five input ports into the
+lane registers, with the same data path to the picosecond, and each
+lost 0.4 ps. The port budgets count from the register nearest the mean
+clock arrival, and that register changed from ``u_out1.data_q[111]`` to
+``u_out1.data_q[34]``, whose early arrival at FF is 0.41 ps sooner
+(158.65 against 159.06 ps in the flow's timer). The rerouted clock leaf
+is what moved the mean: in the flow's timer its 23 sinks arrive about
+0.08 ps later after the ECO. Every other timing figure of sign-off is
+unchanged to 0.1 ps.
 
 The base layout has no spare cells, so this ECO changes the base
 layers: seven cells are placed in free sites of the front-end layers,
