@@ -459,3 +459,27 @@ and blockage. The constraints' port budgets read as at release 1.1
 (worst port hold 8.02 ps hand-off and 8.35 ps own in functional mode).
 The open-timer comparison was not run on release 1.2. The ECO's cells
 read and feed core_clk registers only, so they lie on no port's path.
+
+Corners of the timing models
+----------------------------
+
+A timing model written with several corners loaded takes the slow
+corner's clock-to-output at the fast corner too, and so hides hold
+misses at the top. Each model here is written in a session with its
+corner alone (flow/timing_model.tcl, one make rule a corner), and the
+check above compares each model with the flat block timed with only
+that corner's Liberty, so a model with another corner's delays would
+fail it. For the record, the first clock-to-output table of the release
+1.2 models (``dmx0_valid`` from core_clk, rise, smallest slew and load),
+read from build/eco/handoff of the build above:
+
+====== ==========
+Corner Delay (ps)
+====== ==========
+SS     440.06
+TT     310.28
+FF     238.04
+====== ==========
+
+The models are also written from the constraints without their driving
+cells, so a clock port's driving cell does not add to every arc.
