@@ -328,6 +328,16 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (release 1.2)
+   * - 32
+     - sign-off, make signoff at both levels, record compared (e634b87, release 1.2's content): SIGNOFF PASS at both levels, exit 0, 129.8 min
+     - 12
+     - 67.3
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (release 1.2)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with

@@ -614,3 +614,61 @@ At a release the extra bench no longer counts, so at both levels mutant
 alone (28 of 30, 19 of 20 in control logic). Not checked in these runs:
 the off-list bench targets, the hand-off models in OpenSTA at release 1.2
 (``make handoff-check-open-timer``), and multiframe_lock at gate level.
+
+Release 1.2: both levels in one run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a fresh clone of commit e634b87, with an empty build
+folder and an empty HOME, and the record compared rather than written.
+Beside it ran only, in its first half hour, a 67 s equivalence run and
+two short timing sessions on another build. Its design, constraints, flow,
+ECO patches, sign-off configurations and record are those of release 1.2
+(a8315cf); the commits between change documents and the pending list
+only. The target ended with exit 0 after 129.8 minutes, with SIGNOFF
+PASS at both levels and every own check passing on both layouts::
+
+  904464e688eef92bcfa773d86f7f27da  build/flow/final.def
+  0ee0e89789219a0460c9a6f955104b26  build/eco/flow/final.def
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tuff_fps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  frozen       7 of 7 items passed, 251 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  gatesim      24 of 24 items passed, 3358 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tuff_fps_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both final DEFs equal those of the run above byte for byte, the base's
+being release 1.1's. The figures are those of the run above:
+
+================================ ============ ==============
+Figure (sign-off's report)       tuff_fps     tuff_fps_eco1
+================================ ============ ==============
+Setup, func SS                   +67.4 ps     +67.3 ps
+Hold, func FF                    +8.5 ps      +8.5 ps
+Hold, shift FF                   +9.2 ps      +8.8 ps
+Placed cells                     67,846       67,848
+Cells added, removed             n/a          7, 5
+Cells resized, moved             n/a          0, 0
+Nets rerouted                    n/a          32
+Power (workload)                 62.79 mW     62.79 mW
+IR drop                          1.02%        1.02%
+Mutants, control draw            96.7%, 95%   96.7%, 95%
+Lines, branches                  99.3%, 98.7% 99.3%, 98.7%
+RTL simulation, bench check      48 s         53 s
+Netlist runs (gatesim)           3,123 s      3,358 s
+================================ ============ ==============
+
+The mutant and coverage figures count the extra bench; by the design's
+own bench alone they are 93.3% of mutants and 98.8% of lines and 98.4%
+of branches, as at the release bars. At the ECO level the patched
+switching run took 1,549 to 1,566 s a start on the final netlist (four
+starts), within the quadrupled time-outs. The own checks on both layouts
+read as in the table of the run above (clock report, clock slew, Gray
+buses, SLVT share, floorplan and scan chains, four-state from power-up
+on the synthesized and final netlists, scan flush).
+
+On the same build, ``make eco-equivalence-wrong-patch`` (commit 401382d)
+ended unequal as it must (eqcheck exit 1 after 75 s, at ``hrdata[0]`` in
+frame 15), and ``make eco-equivalence``, part of the target, proved the
+ECO's final netlist equal to the patched RTL (exit 0 after 8 s).
+``make eco-equivalence-negative`` was not run again.
