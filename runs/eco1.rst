@@ -42,7 +42,12 @@ compares the unedited netlist with the released RTL. Run once on the
 build of this record, it ended inconclusive instead (exit 2 after
 810 s, "no relation between the registers was found", with a hint to
 name the resets, which the job leaves free), so that negative fails as
-written and stands in signoff/pending.
+written and stands in signoff/pending. A likely reason, by reasoning
+from the specification and not tried: the two designs part only where
+Freeze keeps a selection that the released design would move, and the
+selection moves only to a joined group, which needs its lanes aligned,
+many frames after any reset; the wrong patch, by contrast, parted 15
+cycles in.
 
 The round on the routed layout
 ------------------------------
