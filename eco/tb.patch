@@ -1,6 +1,6 @@
 --- a/tb/tuff_fps_tb.sv
 +++ b/tb/tuff_fps_tb.sv
-@@ -899,10 +899,23 @@
+@@ -909,10 +909,23 @@
    endtask
  
    task automatic set_command(int value);
@@ -25,7 +25,7 @@
    task automatic set_control(bit revertive, bit sd_enable);
      cfg_revertive = revertive;
      cfg_sd_enable = sd_enable;
-@@ -923,7 +936,7 @@
+@@ -933,7 +946,7 @@
      longint f3;
      longint f4;
      longint tick;
@@ -34,7 +34,7 @@
      cfg_holdoff = 10;
      cfg_wtr = 20;
      lane_align = 1'b1;
-@@ -1066,6 +1079,7 @@
+@@ -1076,6 +1089,7 @@
      wait_output_group(WORKING, 1000, t1);
      expect_model("manual switch cleared");
      expect_switch_count("commands");
@@ -42,7 +42,7 @@
  
      // Block lock lost on the selected group before frame 3: switch after hold-off, rejoin, restore
      f3 = frame_time_ps(0, 3);
-@@ -1088,6 +1102,7 @@
+@@ -1098,6 +1112,7 @@
      check_delay("wait to restore after rejoin", tj, t1, (cfg_wtr - 1) * tick, (cfg_wtr + 1) * tick + 300 * NS);
      cond_wtr = 1'b0;
      expect_model("working restored");
@@ -50,7 +50,7 @@
  
      // Before frame 4: standby fails, then a forced switch and a working failure in its joining window
      f4 = frame_time_ps(0, 4);
-@@ -1131,6 +1146,385 @@
+@@ -1141,6 +1156,385 @@
      reg_write(REG_INT_STATUS, 32'h07);
      reg_expect(REG_INT_STATUS, 32'h00, 32'h1F);
      check(irq === 1'b0, "irq high with INT_MASK clear");
@@ -436,7 +436,7 @@
    endtask
  
    task automatic wait_ps(longint t);
-@@ -1350,6 +1744,7 @@
+@@ -1360,6 +1754,7 @@
      end
      reg_write(REG_HOLDOFF, 0);
      command(CMD_NONE);
@@ -444,7 +444,7 @@
  
      // Core side in reset: core registers answer ERROR, the register file keeps working
      reg_write(REG_HOLDOFF, 32'h77);
-@@ -1416,6 +1811,45 @@
+@@ -1426,6 +1821,45 @@
      lane_enable[0] = 1'b0;
    endtask
  
@@ -490,7 +490,7 @@
    // Resets of single domains in mid-traffic
    task automatic pulse_rx_reset(int n, longint length_ps);
      rx_rst_n[n] = 1'b0;
-@@ -1563,6 +1997,59 @@
+@@ -1573,6 +2007,59 @@
      expect_all_counters_zero("all resets together");
      reg_expect(REG_INT_STATUS, 0);
      check(irq === 1'b0, "irq high after all resets");
