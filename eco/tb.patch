@@ -1,6 +1,6 @@
 --- a/tb/tuff_fps_tb.sv
 +++ b/tb/tuff_fps_tb.sv
-@@ -909,10 +909,23 @@
+@@ -909,10 +909,29 @@
    endtask
  
    task automatic set_command(int value);
@@ -22,27 +22,33 @@
 +    cond_wtr = cfg_revertive && model_selected == PROTECTION;
 +  endfunction
 +
++  // Some Freeze cases run past the end of the run without them
++  function automatic void freeze_watchdog(longint end_ps);
++    if (watchdog_ns < end_ps / NS)
++      watchdog_ns = end_ps / NS;
++  endfunction
++
    task automatic set_control(bit revertive, bit sd_enable);
      cfg_revertive = revertive;
      cfg_sd_enable = sd_enable;
-@@ -933,7 +946,7 @@
-     longint f3;
-     longint f4;
-     longint tick;
--    watchdog_ns = 360 * 1000;
-+    watchdog_ns = 600 * 1000;
-     cfg_holdoff = 10;
-     cfg_wtr = 20;
-     lane_align = 1'b1;
-@@ -1076,6 +1089,7 @@
+@@ -940,6 +959,7 @@
+     ppm = rand_range(-100, 100);
+     for (int n = 0; n < 4; n++)
+       lane_setup(n, ppm_period_fs(LINE_PERIOD_FS, ppm), n * 110 * NS, rand_range(0, 3));
++    freeze_watchdog(frame_time_ps(3, 6) + 50 * US);
+     bring_up(4000);
+     tick = tick_ps();
+     wait_first_output(140 * 1000);
+@@ -1076,6 +1096,8 @@
      wait_output_group(WORKING, 1000, t1);
      expect_model("manual switch cleared");
      expect_switch_count("commands");
 +    freeze_holds();
++    freeze_non_revertive();
  
      // Block lock lost on the selected group before frame 3: switch after hold-off, rejoin, restore
      f3 = frame_time_ps(0, 3);
-@@ -1098,6 +1112,7 @@
+@@ -1098,6 +1120,7 @@
      check_delay("wait to restore after rejoin", tj, t1, (cfg_wtr - 1) * tick, (cfg_wtr + 1) * tick + 300 * NS);
      cond_wtr = 1'b0;
      expect_model("working restored");
@@ -50,7 +56,7 @@
  
      // Before frame 4: standby fails, then a forced switch and a working failure in its joining window
      f4 = frame_time_ps(0, 4);
-@@ -1141,6 +1156,385 @@
+@@ -1141,6 +1164,448 @@
      reg_write(REG_INT_STATUS, 32'h07);
      reg_expect(REG_INT_STATUS, 32'h00, 32'h1F);
      check(irq === 1'b0, "irq high with INT_MASK clear");
@@ -214,6 +220,69 @@
 +    expect_model("Freeze on protection, hresetn");
 +    reg_expect(REG_COMMAND, 0);
 +    check($time < frame_time_ps(0, 3) - 12 * US, "Freeze cases overran the fail before frame 3");
++  endtask
++
++  // Freeze in non-revertive mode. With no request the selection stays where it is held, so no wait
++  // to restore starts and lifting Freeze on protection returns nothing to working.
++  task automatic freeze_non_revertive();
++    longint t1;
++    longint tick;
++    tick = tick_ps();
++    set_control(1'b0, 1'b1);
++
++    // Working held under a degrade on working
++    set_freeze();
++    set_high_ber(1, 1'b1);
++    wait_ps((cfg_holdoff + 2) * tick);
++    expect_model("non-revertive, Freeze on working, degrade on working");
++    set_high_ber(1, 1'b0);
++    working_cleared();
++    expect_model("non-revertive, Freeze on working, degrade cleared");
++    set_command(CMD_NONE);
++    wait_ps(3 * tick);
++    expect_model("non-revertive, Freeze on working lifted");
++
++    // Protection reached by a degrade on working and kept once it clears
++    set_high_ber(1, 1'b1);
++    wait_output_group(PROTECTION, 3000, t1);
++    expect_model("non-revertive, degrade on working");
++    set_high_ber(1, 1'b0);
++    working_cleared();
++    wait_ps(3 * tick);
++    expect_model("non-revertive, degrade on working cleared");
++    reg_expect(REG_STATUS, 32'h0001, 32'h1F01);
++
++    // Protection held under degrades, and working's clears with no wait to restore
++    set_freeze();
++    set_high_ber(3, 1'b1);
++    wait_ps((cfg_holdoff + 2) * tick);
++    expect_model("non-revertive, Freeze on protection, degrade on protection");
++    set_high_ber(0, 1'b1);
++    wait_ps((cfg_holdoff + 2) * tick);
++    expect_model("non-revertive, Freeze on protection, degrade on both");
++    set_high_ber(3, 1'b0);
++    expect_model("non-revertive, Freeze on protection, degrade on working");
++    set_high_ber(0, 1'b0);
++    working_cleared();
++    wait_ps(3 * tick);
++    expect_model("non-revertive, Freeze on protection, working recovered");
++    reg_expect(REG_STATUS, 32'h0001, 32'h1F01);
++
++    // Lifting Freeze keeps protection
++    set_command(CMD_NONE);
++    wait_ps(3 * tick);
++    expect_model("non-revertive, Freeze on protection lifted");
++    expect_switch_count("non-revertive Freeze");
++
++    // Back to working, then revertive
++    set_command(CMD_MS_W);
++    wait_output_group(WORKING, 1000, t1);
++    expect_model("non-revertive, manual switch to working");
++    set_command(CMD_NONE);
++    set_control(1'b1, 1'b1);
++    wait_ps(3 * tick);
++    expect_model("revertive after Freeze");
++    check($time < frame_time_ps(0, 3) - 12 * US, "non-revertive Freeze case overran the fail before frame 3");
 +  endtask
 +
 +  // Freeze written as a degrade switches, with the hold-off at 0. Either group may be selected
@@ -436,7 +505,15 @@
    endtask
  
    task automatic wait_ps(longint t);
-@@ -1360,6 +1754,7 @@
+@@ -1251,6 +1716,7 @@
+     logic [31:0] patterns[3];
+     watchdog_ns = 40 * 1000;
+     make_streams(9);
++    freeze_watchdog(freeze_core_reset_end_ps());
+     release_resets();
+     wait_ns(200);
+ 
+@@ -1360,6 +1826,7 @@
      end
      reg_write(REG_HOLDOFF, 0);
      command(CMD_NONE);
@@ -444,10 +521,13 @@
  
      // Core side in reset: core registers answer ERROR, the register file keeps working
      reg_write(REG_HOLDOFF, 32'h77);
-@@ -1426,6 +1821,45 @@
+@@ -1424,6 +1891,46 @@
+     check(reads[2] === ID_VALUE, "ID after hresetn");
+     check_reset_values("hresetn");
      lane_enable[0] = 1'b0;
-   endtask
- 
++    freeze_core_reset();
++  endtask
++
 +  // Freeze at the register level. With no group joined it holds nothing, so STATUS shows the
 +  // request as with no command (signal fail on protection).
 +  task automatic freeze_registers();
@@ -485,12 +565,10 @@
 +    reg_expect(REG_SWITCHES, 0);
 +    reg_expect(REG_INT_STATUS, 0, 32'h1);
 +    command(CMD_NONE);
-+  endtask
-+
+   endtask
+ 
    // Resets of single domains in mid-traffic
-   task automatic pulse_rx_reset(int n, longint length_ps);
-     rx_rst_n[n] = 1'b0;
-@@ -1573,6 +2007,59 @@
+@@ -1573,6 +2080,174 @@
      expect_all_counters_zero("all resets together");
      reg_expect(REG_INT_STATUS, 0);
      check(irq === 1'b0, "irq high after all resets");
@@ -547,6 +625,121 @@
 +    wait_ns(200);
 +    expect_status(WORKING, REQ_SF_P, "Freeze, both resets", 0);
 +    check_reset_values("Freeze, both resets");
++  endtask
++
++  // The core reset case restarts the lanes by this time, with overhead block 6 of a frame
++  // LANE_T0_PS later. Protection is released 10 overhead blocks after that block, and the case ends
++  // a few microseconds after the frame start 26 blocks after it.
++  localparam longint FREEZE_RESTART_PS = 30 * US;
++
++  function automatic longint freeze_core_reset_end_ps();
++    return FREEZE_RESTART_PS + LANE_T0_PS + 26 * longint'(OH_SPACING) * ppm_period_fs(LINE_PERIOD_FS, -100) / 2000
++           + 20 * US;
++  endfunction
++
++  // Freeze across a core reset alone, then a new release. The lanes restart under their own resets
++  // and lane 0 has no block lock, so protection is released alone. Freeze stands again once the
++  // core leaves reset and holds working, which is not joined, so the output stays invalid until
++  // working joins at protection's next frame start. Then protection, now the standby, fails while
++  // held and rejoins at the frame start after.
++  task automatic freeze_core_reset();
++    longint frame;
++    longint t0;
++    longint t1;
++    longint pairs;
++    longint tick;
++    check($time < FREEZE_RESTART_PS, "Freeze core reset case starts too late for the watchdog");
++    cfg_holdoff = 10;
++    write_config();
++    tick = tick_ps();
++    set_command(CMD_FREEZE);
++    wait_ns(130);
++
++    // Lanes restarted, lock on the next overhead blocks 6 and 7
++    frame = lane_next[0] / FRAME_BLOCKS + 2;
++    for (int n = 0; n < 4; n++) begin
++      rx_rst_n[n] = 1'b0;
++      lane_enable[n] = 1'b0;
++    end
++    wait_ns(10);
++    for (int n = 0; n < 4; n++)
++      lane_setup(n, ppm_period_fs(LINE_PERIOD_FS, rand_range(-100, 100)), n * 50 * NS, rand_range(0, 3),
++                 $time + LANE_T0_PS, frame_index(frame, 6));
++    rx_status[0][0] = 1'b0;
++    check_outputs = 1'b1;
++    start_lanes();
++    release_rx_resets();
++
++    // Core reset alone
++    core_rst_n = 1'b0;
++    #(20 * NS + rand_range(0, 1300));
++    @(posedge hclk);
++    core_rst_n = 1'b1;
++    wait_ns(200);
++    reg_expect(REG_COMMAND, CMD_FREEZE);
++    expect_model("Freeze, core reset, no group joined");
++    check($time < frame_time_ps(0, frame, 6), "core reset after the first overhead block of the restarted lanes");
++
++    // Protection released alone, working held
++    wait_until_ps(frame_time_ps(3, frame + 2) + 3 * US);
++    cond_joined[PROTECTION] = 1'b1;
++    expect_model("Freeze, core reset, protection joined first");
++    reg_expect(REG_SWITCHES, 0);
++    rx_status[0][0] = 1'b1;
++    wait_until_ps(frame_time_ps(0, frame + 3) - 2 * US);
++    check(sb.pairs == 0, $sformatf("Freeze on working, not joined: %0d pairs from group %0d", sb.pairs, sb.group));
++
++    // Working joins at the next frame start and the output starts there
++    wait_output_group(WORKING, (frame_time_ps(3, frame + 3) - $time) / NS + 5000, t1);
++    check(t1 > frame_time_ps(0, frame + 3), "output before working's frame start");
++    check(sb.restarts == 1 && sb.switches_seen == 0,
++          $sformatf("output of working after the core reset: %0d starts, %0d switches", sb.restarts,
++                    sb.switches_seen));
++    cond_joined[WORKING] = 1'b1;
++    working_cleared();
++    expect_model("Freeze, core reset, working joined");
++    reg_expect(REG_STATUS, 32'h0006, 32'h1F07);
++    reg_expect(REG_SWITCHES, 0);
++
++    // Freeze still stands with both groups joined
++    set_high_ber(1, 1'b1);
++    wait_ps((cfg_holdoff + 2) * tick);
++    expect_model("Freeze after a core reset, degrade on working");
++    set_high_ber(1, 1'b0);
++    working_cleared();
++    expect_model("Freeze after a core reset, degrade cleared");
++
++    // Standby fails while held
++    reg_write(REG_INT_STATUS, 32'h1F);
++    reg_expect(REG_INT_STATUS, 0, 32'h7);
++    t0 = $time;
++    rx_status[2][0] = 1'b0;
++    cond_joined[PROTECTION] = 1'b0;
++    wait_ps((cfg_holdoff / 2) * tick);
++    reg_expect(REG_STATUS, 32'h0800, 32'h0F01);
++    pairs = sb.pairs;
++    wait_until_ps(t0 + (cfg_holdoff + 2) * tick);
++    expect_model("Freeze on working, protection failed");
++    reg_expect(REG_STATUS, 32'h0202, 32'h1F07);
++    check(sb.pairs > pairs && sb.group == WORKING,
++          $sformatf("Freeze on working, protection failed: %0d pairs, group %0d", sb.pairs - pairs, sb.group));
++    reg_expect(REG_SWITCHES, 0);
++    reg_expect(REG_INT_STATUS, 32'h4, 32'h7);
++    rx_status[2][0] = 1'b1;
++
++    // Standby rejoins at working's next frame start, and lifting Freeze moves nothing
++    wait_until_ps(frame_time_ps(0, frame + 4) - 2 * US);
++    expect_model("Freeze on working, protection waits for a frame start");
++    wait_until_ps(frame_time_ps(3, frame + 4) + 3 * US);
++    cond_joined[PROTECTION] = 1'b1;
++    expect_model("Freeze on working, protection rejoined");
++    reg_expect(REG_STATUS, 32'h0006, 32'h1F07);
++    set_command(CMD_NONE);
++    wait_ps(3 * tick);
++    expect_model("Freeze lifted after protection rejoined");
++    reg_expect(REG_SWITCHES, 0);
++    reg_expect(REG_INT_STATUS, 32'h4, 32'h7);
++    check(sb.switches_seen == 0, $sformatf("%0d switches at the output under Freeze", sb.switches_seen));
    endtask
  
    // Skew: 650 ns at +100 ppm in every gather phase, and the capacity alarm just beyond. Each case
