@@ -7,7 +7,7 @@ the copy of the bench beside the patched RTL and model, so the released
 bench stays as it is. The patch was made with ``diff -u`` against the
 bench of fb79ed9. We wrote the cases from the interface specification
 (section Protection switching with its subsection Freeze and the reset
-table, the ``COMMAND`` row, section Resets) and from section Selector of
+table, the ``CONTROL`` and ``COMMAND`` rows, section Resets) and from section Selector of
 the specification, not from the RTL patch. They join three runs of the
 list, whose twelve entries in design.json stay the same.
 
@@ -51,6 +51,14 @@ hresetn, held on           switching     Freeze over FS, then ``hresetn``. ``COM
 protection                               first cycle after it, the configuration is written again in
                                          the next cycles, and the selection returns to working within
                                          300 ns of the end of the reset.
+Non-revertive              switching     ``CONTROL[0]`` cleared. Freeze on working under a degrade on
+                                         working past the hold-off (request 5, working held), then
+                                         cleared (request 0) and lifted, and nothing moves. A degrade on
+                                         working then switches to protection, which stays when it
+                                         clears. Freeze on protection under a degrade on protection, on
+                                         both and on working alone. When working's clears the request
+                                         is 0 with ``STATUS[12]`` clear, and lifting Freeze keeps
+                                         protection.
 Freeze at a switch         switching     a sweep with the hold-off at 0, described below
 Selected group fails,      switching     at the end of the run, working loses block lock under Freeze.
 held                                     Past the hold-off the request is 4, working stays selected,
@@ -75,6 +83,19 @@ Register level             registers     ``COMMAND`` reads 5 once the core has t
                                          ``STATUS[10:8]`` reads 2 (no group is joined). Freeze, 6 and 7
                                          each replace a lockout and read back. Back to back, LO then
                                          Freeze ends at request 2, and Freeze then LO at request 1.
+Core reset, protection     registers     at the end of the run the lanes restart under their own
+first                                    resets, with lane 0 out of block lock. Freeze, then the core
+                                         reset alone. ``COMMAND`` reads 5, and protection is released
+                                         alone at frame 4 with request 4 and working selected. No pair
+                                         reaches the output until working joins at frame 5, where the
+                                         output starts at working's frame start. The request is then 0
+                                         with ``STATUS[12]`` clear and ``SWITCHES`` at 0, and a degrade
+                                         on working past the hold-off gives request 5 with working held.
+Standby fails, held        registers     next, lane 2 loses block lock with working held and carrying.
+                                         ``STATUS[11]`` is set in the hold-off, and past it the request
+                                         is 2 while working carries on, ``SWITCHES`` stays 0 and
+                                         ``INT_STATUS[2:0]`` reads 100. Protection rejoins at frame 6,
+                                         the request returns to 0, and lifting Freeze moves nothing.
 Resets                     reset_lengths Freeze, then ``hresetn`` alone: ``COMMAND`` reads 0 in the
                            (seeds 6, 9)  first cycle after it. Freeze, then the core reset alone:
                                          ``COMMAND`` reads 5 with OKAY in the first cycle after it, and
@@ -110,6 +131,8 @@ The switching cases fill time that the run already spent waiting for a
 frame start. The first eight run from 153 to 168 us, before the fail at
 225 us ahead of frame 3, and the sweep from 240 to 262 us, before the
 standby's fail at 322 us ahead of frame 4. Each checks that it ends in
+time. The non-revertive case follows the first eight from about 169 us
+and also ends before the fail ahead of frame 3, so it adds no simulated
 time. ``hresetn`` falls 9 us after frame 2's third overhead block, so the
 group numbers are written again long before frame 3 checks them. Only the
 case "Selected group fails, held" added simulated time at commit 2369039.
@@ -126,6 +149,36 @@ frame 6. This costs two frames, and the switching run now ends at
 went from 360 to 600 us to make room. While the selected group is out the
 output is invalid, so the scoreboard sees only 1,429 more valid pairs over
 those 208 us.
+
+The core reset case needs a release after the reset, and the standby's
+recovery needs a frame start with working running, so together they take
+three frame starts of traffic. We put them at the end of the registers
+run, a single run of 7.5 us, rather than in reset_lengths, which runs at
+two seeds and would pay for them twice. The lanes are started under
+their rx resets just before the core reset, with overhead block 6 of
+frame 2 arriving 1.5 us later. They lock on blocks 6 and 7, take their
+number from frame 3, and protection is released at frame 4, about 132 us
+after the start. Lanes that are already running do not gain this. In a
+trial on a scratch copy of reset_lengths (seeds 6 and 9, not committed),
+a core reset ending at 18.9 us, after overhead block 7 of frame 0, had
+the lanes lock again on blocks 0 and 1 of frame 1, which gave no number
+for that frame, and protection was released only at frame 3, at 238 us.
+The registers run now ends at 353,406 ns instead of 7,486 ns (seed 5,
+commit 7fa6247), and carries 84,651 valid pairs.
+
+The patch no longer types a watchdog. A call at the start of the run
+raises the run's own value to what the Freeze cases need, computed from
+frame timing. For switching that is 50 us past lane 3's frame 6 (601.8
+us at seed 3, where 0f400fd had typed 600 us). For registers it is a
+start of the lanes by 30 us, 1.5 us to overhead block 6, 26 overhead
+blocks at -100 ppm and 20 us of margin (392.0 us, from 40 us), and the
+case checks that the lanes start by 30 us. Inside the released runs the
+patch then only adds calls, so that it merges with the change of the
+core-period handling. A trial three-way merge (``git merge-file``)
+against a stand-in for that change, which rewrote every watchdog line,
+the capacity windows and the period range check, merged without
+conflict, while the patch of 0f400fd conflicted on the watchdog of
+switching.
 
 Pass on the RTL with Freeze
 ---------------------------
@@ -156,6 +209,33 @@ all twelve runs and both extra ones. The switching run now prints::
 Switching also passed at seeds 1, 2 and 4 to 8 with that patch. The
 registers and reset_lengths runs were not repeated at other seeds, and the
 sign-off bench check of the ECO level was not run again.
+
+With the patch of commit 7fa6247, ``make -C build/eco/src/tb bench``
+passed all twelve runs and both extra ones at +period_ns=0.94118. The
+switching run now counts two more switches, those of the non-revertive
+case::
+
+  run switching: 552951 ns, 587509 core cycles, 159140 valid pairs, 68 switches, 6 restarts
+  run registers: 353406 ns, 375493 core cycles, 84651 valid pairs, 0 switches, 1 restarts
+
+The two runs that hold the new cases also passed at a core period of
+0.8 ns, on a scratch copy of the patched bench whose range check of
++period_ns was widened to 0.75 ns. There every tick is 80 ns, and the
+switching run printed ``switch on signal fail: 763 ns, allowed 720 to
+1180 ns``::
+
+  run switching: 552869 ns, 691086 core cycles, 159195 valid pairs, 60 switches, 6 restarts
+  run registers: 353366 ns, 441708 core cycles, 84621 valid pairs, 0 switches, 1 restarts
+
+``make signoff-bench-eco1`` at the same commit passed lock, design and
+bench (20 of 20), with the note that the runs took 62 s in all, against
+46 s before. Its result line, as for every run limited by ``--only``::
+
+  SIGNOFF PARTIAL tuff_fps_eco1 (not signed off): 3 passed; not run: coverage, mutants, gatesim, ...
+
+With the same patch, switching also passed at seeds 1, 2 and 4 to 8, and
+registers at seeds 1 to 10, all at 0.94118 ns. The registers run ended
+between 353,364 and 353,419 ns.
 
 Fail on the RTL without Freeze
 ------------------------------
@@ -236,6 +316,53 @@ the core takes 6 and 7 as Freeze        switching: command 6 over Freeze: STATUS
                                         expected 0, and the same for command 7
 ======================================= =============================================================
 
+The new cases were run on the RTL without Freeze in the same way, with
+the patch of commit 7fa6247, in the switching and registers runs only.
+The other runs are the same as with the patch before and were not run
+again. Switching ended with 62 errors at 554,781 ns and registers with
+18 errors at 353,406 ns. The standby's fail while held cannot fail on
+that RTL for its own sake, because a standby that fails gives working,
+which the selection holds anyway. On that RTL it fails only through the
+state that the case before leaves (protection selected), so the first
+line below is a consequence of the core reset case:
+
+========================== ====================================================================
+Case                       First failures on the RTL without Freeze
+========================== ====================================================================
+Non-revertive              non-revertive, Freeze on working, degrade on working: STATUS selects
+                           1, expected 0 (STATUS 0x00000527)
+Core reset, protection     Freeze, core reset, protection joined first: STATUS selects 1,
+first                      expected 0 (STATUS 0x0000040d). register 0x04c reads 0x00000001,
+                           expected 0x00000000. Freeze on working, not joined: 80142 pairs from
+                           group 1. output of working after the core reset: 1 starts, 1
+                           switches
+Standby fails, held        register 0x040 reads 0x00001f03, expected 0x00000800 (mask
+                           0x00000f01)
+========================== ====================================================================
+
+Two points of the new cases cannot show on that RTL: the standby's fail
+while held, and the absence of a wait to restore under Freeze in non-
+revertive mode, which comes after that RTL has already failed the case.
+Two changes were made to the selector of the patched RTL for them, each
+in a scratch copy outside the repository, and the whole bench (twelve
+runs and the two extra) was run on each with the patch of commit
+7fa6247. Each fails only the run of the new case, and the other thirteen
+runs pass:
+
+======================================= =============================================================
+Changed selector                        Failures
+======================================= =============================================================
+under Freeze, the hold-off filter of    registers, 5 errors: Freeze on working, protection failed:
+the group not selected never takes a    request in force 0, expected 2 (STATUS 0x00000802). register
+signal fail into force                  0x040 reads 0x00000802, expected 0x00000202 (mask
+                                        0x00001f07). register 0x024 reads 0x00000000, expected
+                                        0x00000004 (mask 0x00000007)
+under Freeze, the wait to restore also  switching, 2 errors: non-revertive, Freeze on protection,
+runs in non-revertive mode              working recovered: request in force 7, expected 0 (STATUS
+                                        0x00001707). register 0x040 reads 0x00001707, expected
+                                        0x00000001 (mask 0x00001f01)
+======================================= =============================================================
+
 Wall time
 ---------
 
@@ -293,19 +420,56 @@ test=switching,seed=3, in bench              20.09                552,951
 The sign-off bench check of the ECO level gave 46 s for the runs in all
 both without the patch and with it (46.2 and 45.7 s in its report).
 
+The cases of commit 7fa6247 add about 19 s, all in the registers run.
+``make -C build/eco/src/tb bench`` was run with that patch and then with
+the patch of 8093b02 (a copy built the same way), one after the other,
+with other jobs on the machine:
+
+==================================== ========== ========= ========== =========
+Run                                  Before (s) After (s) Before, ns After, ns
+==================================== ========== ========= ========== =========
+test=workload,seed=1                 8.27       8.68      155,009    155,009
+test=capacity,seed=2                 7.58       7.74      113,805    113,805
+test=switching,seed=3                20.14      20.06     552,951    552,951
+test=errors,seed=4                   7.88       8.13      266,073    266,073
+test=registers,seed=5                0.18       19.40     7,486      353,406
+test=reset_lengths,seed=6            1.00       1.06      18,699     18,699
+test=skew,seed=7                     10.60      10.54     273,923    273,923
+test=slip,seed=8                     10.34      10.66     342,756    342,756
+test=reset_lengths,seed=9            1.02       1.07      18,691     18,691
+test=alarm,seed=10                   5.74       5.25      136,563    136,563
+test=release_alarm,seed=24           7.08       6.82      136,453    136,453
+test=late_working,seed=12            13.41      12.87     274,286    274,286
+Twelve runs together                 93.24      112.28
+test=alarm,seed=32 (extra)           5.23       5.12      136,565    136,565
+test=multiframe_lock,seed=13 (extra) 27.40      26.02     1,340,057  1,340,057
+==================================== ========== ========= ========== =========
+
+A round in the other order just before, under heavier load, gave 113.33 s
+before and 113.01 s after for the twelve runs, with errors, skew and slip
+up to 4.9 s slower in the before round. Such swings come from the other
+jobs, so the registers run's 19 s is the figure to keep. The non-revertive
+case adds AHB traffic but no simulated time to switching, whose wall time
+stayed within the noise.
+
 Not covered
 -----------
 
-A signal fail of the standby while Freeze stands is not covered. The
-held fail of protection recovers only by a release of both groups, not
-by a join with working running, and the held fail of working only by a
-join with protection running.
+The standby's fail is covered with working held. The mirror case, a fail
+of working past its hold-off while Freeze holds protection and its
+recovery by a join with protection running, needs a frame start of its
+own and is not run. Working's degrade while held on protection is
+covered, and so is a working group that failed before Freeze was written
+and returns by a release of both groups.
 
-The core reset row of the reset table is checked at the register level
-only. That Freeze stands again and holds working once the groups join,
-and that the output stays invalid if protection joins first, both need
-a release after the core reset, more than a frame of traffic. No run
-has Freeze in non-revertive mode.
+The core reset row is run with protection joining first. A release of
+both groups together after the core reset is not run on its own, and
+Freeze holding working with both joined is shown there only after working
+has joined, by a degrade. The case runs at seed 5 alone, because the
+registers run has one seed.
+
+Non-revertive mode is run with degrades only, and ``CONTROL[0]`` is never
+changed while Freeze stands or while a wait to restore runs (see below).
 
 The bench cannot see on which core edge the core takes Freeze, so the
 sweep shows only that both outcomes occur near the switch and that the
@@ -318,7 +482,8 @@ command). The switches came 14 to 17 ns after the write, and 21 ns after
 ``hresetn``.
 
 The gate-level runs and the coverage and mutant checks of the ECO level
-were not run with the new cases.
+were not run with the new cases. At gate level the registers run grows
+from 7.5 us to 353 us of simulated time, about two thirds of switching.
 
 Open point in the specification
 -------------------------------
@@ -343,3 +508,17 @@ a wait to restore there, and the patched RTL started one (request 7), as
 the bench expects. Whether a protection selection that a forced switch
 made counts as "because of the working group" is left open by the
 specification's wording, and it could say so.
+
+Neither specification says what a change of ``CONTROL[0]`` does to a
+wait to restore that is running, nor whether setting it while Freeze
+holds protection with no request starts one. The non-revertive case
+therefore changes ``CONTROL[0]`` only with working selected and no wait
+running, and returns to working by a manual switch before it sets the
+bit again.
+
+The interface specification says that the output starts with a release.
+After the core reset with Freeze standing, the output starts instead when
+working joins protection, which is already running. The bench expects
+the first valid cycle to carry working's frame start in block 0, as at
+any join, and the patched RTL gives that. The specification could say so
+for this case.
