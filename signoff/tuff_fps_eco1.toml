@@ -4,11 +4,12 @@
 include = "signoff/tuff_fps_eco1.limits.toml"
 design = "build/eco/src/design.json"
 
-# The twelve bench runs take 80 to 95 s against the 40 s that sign-off
+# The twelve patched runs take about 110 s against the 40 s that sign-off
 # plans for. The patched switching run carries two more frames for the
 # held signal fails (553 us of traffic), and on the final netlist it had
 # no verdict after 20 minutes at twice the time-outs, so they are
-# quadrupled here
+# quadrupled here. The patched registers run carries the core reset case,
+# three frame starts (353 us).
 patience = 4
 
 [files]
