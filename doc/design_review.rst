@@ -364,3 +364,40 @@ ECO was made. Each changed the plan or the documents as below.
      - The plan and the specification placed the selector and its decision register at the notch's inside corner, and the ECO plan read that corner's congestion for the patch. In release 1.1 the placer kept the selector beside the register block on the south edge (mean of its registers at 149, 56 um), about 130 um from the corner
      - The specification's floorplan and selector sections give the placed locations beside the plan. The ECO reads the track usage both at the inside corner and beside the decision register before placing (``make eco-room``), and places the patch beside the registers it feeds
      - ``make eco-room``; run record *ECO 1*
+
+Bench for the faster speed grade
+--------------------------------
+
+The next speed grade runs core_clk at 0.8 ns (1.25 GHz) on the same
+outline and pins, with the bench locked as this job leaves it. One reading
+of the plan for the bench job and the speed grade against the
+requirements, the released bench, constraints and specification, and the
+sign-off command's notes, before either job began, found cases SR-1 to
+SR-5. SR-3 (the path table at 0.8 ns) and SR-4 (the clock slew limit at
+0.8 ns) concern the layout and belong to the speed grade. The three below
+are the bench's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - high
+     - The released bench keeps 941,180 fs for any ``+period_ns`` outside 0.9 to 1.0 ns, so sign-off's bench at 0.8 ns would clock the core at the old period, its design check would fail, and a locked bench cannot be mended. The missing Freeze cases would stay missing
+     - The bench takes any core period from 0.75 to 1.0 ns and ends with BENCH FAIL without one or outside it. Every figure that follows the core period is computed from it, and release_alarm's skew follows the period. The three Freeze cases join the switching and registers runs
+     - ``make signoff-bench-speed`` (sign-off's design and bench checks on the patched RTL at 0.8 ns, 20 of 20), ``make -C tb period-negative``, both in CI; run records *Bench at any core period* and *Freeze cases of the bench*
+   * - SR-2
+     - medium
+     - ``make -C tb covered-sweep`` passes no period and counts any run without BENCH PASS as an alarm. Once a missing period fails the bench, every probe reads as an alarm at 648 ns, a false miss of the 650 ns requirement. At 0.8 ns the skew covered lies near the top of the 648 to 656 ns range, where a clean end would print as an alarm
+     - One ``PERIOD_NS`` in tb/Makefile, from design.json and overridable, passed to every target that runs the simulator. The search tells a capacity alarm from any other failure by the ``ALARMS`` line of the covered-skew run, needs a clean low end and an alarmed high end, and searches 648 to 664 ns
+     - ``make -C tb covered-sweep`` at 0.94118 ns (651.4 to 652.6 ns), 0.8 ns (654.0 to 654.8 ns) and 1.0 ns (650.5 to 651.2 ns); ``make -C tb covered-sweep-negative`` in CI
+   * - SR-5
+     - medium
+     - The patched switching run took about 1,560 s a start on the ECO's netlist at 0.94118 ns and needed patience 4, which lives in the ECO level's configuration. The speed grade drops that configuration and keeps patience 2, while 18% more core edges and the new Freeze cases lengthen the netlist runs, so gatesim would time out
+     - The switching and registers runs were timed on the ECO's final netlist at 0.8 ns: about 2,050 s each on a shared machine (1,729 and 1,690 s of CPU time). The speed grade's netlist runs need patience 6 (3,600 s), for the speed grade to set in its own configuration with that reason
+     - run record *Bench at any core period*, section Run time

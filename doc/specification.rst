@@ -271,7 +271,12 @@ Delay line                        Largest clean skew   Blocks
 ================================= ==================== ====================
 before commit 4475e9b             650.8 to 652.0 ns    1,017.0 to 1,018.8
 from commit 4475e9b               651.4 to 652.6 ns    1,017.9 to 1,019.8
+the same, core clock at 0.8 ns    654.0 to 654.8 ns    1,022.0 to 1,023.3
 ================================= ==================== ====================
+
+The last row comes from the same search with ``PERIOD_NS=0.8`` on the
+same RTL. The path of about 15 cycles then takes some 2 ns less, and
+each seed covers 1.4 to 3.4 ns more skew.
 
 The two cycles gave one block at every seed, not three. Just beyond the
 covered skew the alarm comes a few cycles after the first advance, so the
@@ -984,7 +989,20 @@ multiframe_lock    multiframe lock on the second OMF change, 16 frames after the
 
 The patched bench of release 1.2 (``eco/tb.patch``, run by
 ``make eco-bench``) adds the Freeze cases to the switching, registers and
-reset_lengths runs (run record *Freeze cases of the bench*).
+reset_lengths runs (run record *Freeze cases of the bench*). Among them,
+the registers run ends with Freeze across a core reset alone, protection
+released first and working held until it joins, then a fail of the
+standby while held, and the switching run holds Freeze in non-revertive
+mode.
+
+Every run takes the core period from ``+period_ns``, for any value from
+0.75 to 1.0 ns, and fails without one or outside that range. The tick,
+the expected output rate, the workload's 10 us window and the capacity
+run's waits are computed from it, and the skew of release_alarm follows
+it, because the alarm must land between the release and the first
+advance, which come a fixed number of core cycles after the latest frame
+start. The other runs carry their lanes at the line rate. At 0.8 ns every
+run of the patched bench passes (run record *Bench at any core period*).
 
 The sign-off bench list holds twelve runs, the most that the sign-off
 command takes, and every one of them also runs on both netlists from four

@@ -163,8 +163,14 @@ trial on a scratch copy of reset_lengths (seeds 6 and 9, not committed),
 a core reset ending at 18.9 us, after overhead block 7 of frame 0, had
 the lanes lock again on blocks 0 and 1 of frame 1, which gave no number
 for that frame, and protection was released only at frame 3, at 238 us.
-The registers run now ends at 353,406 ns instead of 7,486 ns (seed 5,
-commit 7fa6247), and carries 84,651 valid pairs.
+The registers run now ends at 353,406 ns instead of 7,486 ns (seed 5),
+and carries 84,651 valid pairs.
+
+The runs of the new cases in this record were made with the cases
+written on the bench of commit 8093b02, before the bench took any core
+period. Commit 44b19a1 carries the same cases on the bench of 9b92ca7,
+and the runs of that bench at both core periods are in the run record
+*Bench at any core period*.
 
 The patch no longer types a watchdog. A call at the start of the run
 raises the run's own value to what the Freeze cases need, computed from
@@ -173,12 +179,7 @@ us at seed 3, where 0f400fd had typed 600 us). For registers it is a
 start of the lanes by 30 us, 1.5 us to overhead block 6, 26 overhead
 blocks at -100 ppm and 20 us of margin (392.0 us, from 40 us), and the
 case checks that the lanes start by 30 us. Inside the released runs the
-patch then only adds calls, so that it merges with the change of the
-core-period handling. A trial three-way merge (``git merge-file``)
-against a stand-in for that change, which rewrote every watchdog line,
-the capacity windows and the period range check, merged without
-conflict, while the patch of 0f400fd conflicted on the watchdog of
-switching.
+patch only adds calls.
 
 Pass on the RTL with Freeze
 ---------------------------
@@ -210,7 +211,7 @@ Switching also passed at seeds 1, 2 and 4 to 8 with that patch. The
 registers and reset_lengths runs were not repeated at other seeds, and the
 sign-off bench check of the ECO level was not run again.
 
-With the patch of commit 7fa6247, ``make -C build/eco/src/tb bench``
+With the new cases, ``make -C build/eco/src/tb bench``
 passed all twelve runs and both extra ones at +period_ns=0.94118. The
 switching run now counts two more switches, those of the non-revertive
 case::
@@ -220,7 +221,8 @@ case::
 
 The two runs that hold the new cases also passed at a core period of
 0.8 ns, on a scratch copy of the patched bench whose range check of
-+period_ns was widened to 0.75 ns. There every tick is 80 ns, and the
++period_ns was widened to 0.75 ns (the bench of 9b92ca7 takes 0.8 ns
+itself). There every tick is 80 ns, and the
 switching run printed ``switch on signal fail: 763 ns, allowed 720 to
 1180 ns``::
 
@@ -317,7 +319,7 @@ the core takes 6 and 7 as Freeze        switching: command 6 over Freeze: STATUS
 ======================================= =============================================================
 
 The new cases were run on the RTL without Freeze in the same way, with
-the patch of commit 7fa6247, in the switching and registers runs only.
+the new cases, in the switching and registers runs only.
 The other runs are the same as with the patch before and were not run
 again. Switching ended with 62 errors at 554,781 ns and registers with
 18 errors at 353,406 ns. The standby's fail while held cannot fail on
@@ -345,9 +347,8 @@ while held, and the absence of a wait to restore under Freeze in non-
 revertive mode, which comes after that RTL has already failed the case.
 Two changes were made to the selector of the patched RTL for them, each
 in a scratch copy outside the repository, and the whole bench (twelve
-runs and the two extra) was run on each with the patch of commit
-7fa6247. Each fails only the run of the new case, and the other thirteen
-runs pass:
+runs and the two extra) was run on each with the new cases. Each fails
+only the run of its case, and the other thirteen runs pass:
 
 ======================================= =============================================================
 Changed selector                        Failures
@@ -420,8 +421,8 @@ test=switching,seed=3, in bench              20.09                552,951
 The sign-off bench check of the ECO level gave 46 s for the runs in all
 both without the patch and with it (46.2 and 45.7 s in its report).
 
-The cases of commit 7fa6247 add about 19 s, all in the registers run.
-``make -C build/eco/src/tb bench`` was run with that patch and then with
+The new cases add about 19 s, all in the registers run.
+``make -C build/eco/src/tb bench`` was run with the new cases and then with
 the patch of 8093b02 (a copy built the same way), one after the other,
 with other jobs on the machine:
 
