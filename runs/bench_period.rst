@@ -40,9 +40,9 @@ release_alarm skew              660 ns                   681,647 ps less 23 peri
 
 The other runs carry their lanes at the line rate, so their frame starts,
 watchdogs and waits are line times. The waits that cover the core's
-reaction (a command within 30 ns, a snapshot at most 100 ns old, the
-300 ns allowance on a switch) are the interface specification's figures
-in ns, which a faster core meets sooner. The hold-off, the wait to restore
+reaction are the interface specification's figures in ns (a command
+within 30 ns, a snapshot at most 100 ns old) and the bench's 300 ns
+allowance on a switch, which a faster core meets sooner. The hold-off, the wait to restore
 and the Freeze cases wait in ticks.
 
 At 0.94118 ns every run gives what it gave before: the workload window
@@ -65,7 +65,7 @@ The skew search
 without BENCH PASS as an alarm, so a run that failed for another reason,
 a missing period for one, read as an alarm at 648 ns. The search now
 covers 648 to 664 ns. The covered-skew run prints its ``ALARMS`` register
-before it checks anything else, and each probe runs with a raised error
+before its status checks, and each probe runs with a raised error
 limit so that a failing run reaches that line. A probe is clean on BENCH
 PASS, an alarm on a failing run with a non-zero ``ALARMS``, and anything
 else stops the search with the probe's first failure. Before it bisects,
