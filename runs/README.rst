@@ -338,6 +338,36 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (release 1.2)
+   * - 33
+     - bench, patched, at core periods of 0.94118 and 0.8 ns (44b19a1): every run passes at both; skew search 651.4 to 652.6 ns and 654.0 to 654.8 ns
+     - 12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_period.rst
+   * - 34
+     - netlist runs of the patched switching and registers runs on the ECO's final netlist at 0.8 ns
+     - 12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_period.rst
+   * - 35
+     - sign-off, make signoff at both levels, record compared (2682415, the bench for the faster speed grade): SIGNOFF PASS at both levels, exit 0, 152.8 min
+     - 12
+     - 67.3
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (bench for the faster speed grade)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with

@@ -672,3 +672,56 @@ ended unequal as it must (eqcheck exit 1 after 75 s, at ``hrdata[0]`` in
 frame 15), and ``make eco-equivalence``, part of the target, proved the
 ECO's final netlist equal to the patched RTL (exit 0 after 8 s).
 ``make eco-equivalence-negative`` was not run again.
+
+Bench for the faster speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a fresh clone of commit 2682415, with an empty build
+folder and an empty HOME, and the record compared rather than written.
+The commit holds the bench that takes any core period and the three new
+Freeze cases of the patched bench; the design, constraints, flow and ECO
+patches of the RTL and model are release 1.2's. For its first 40
+minutes three netlist runs of the bench record and a CI run shared the
+machine. The target ended
+with exit 0 after 152.8 minutes, with SIGNOFF PASS at both levels and
+every own check passing on both layouts::
+
+  904464e688eef92bcfa773d86f7f27da  build/flow/final.def
+  0ee0e89789219a0460c9a6f955104b26  build/eco/flow/final.def
+  PASS  gatesim      24 of 24 items passed, 3620 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tuff_fps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  frozen       7 of 7 items passed, 273 s
+  PASS  gatesim      24 of 24 items passed, 4114 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tuff_fps_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both final DEFs equal release 1.2's byte for byte, the base's being
+release 1.1's. At 0.94118 ns the bench prints the figures that it printed
+before, so the record of both levels was compared unchanged and matched.
+
+================================ ============ ==============
+Figure (sign-off's report)       tuff_fps     tuff_fps_eco1
+================================ ============ ==============
+Setup, func SS                   +67.4 ps     +67.3 ps
+Hold, func FF                    +8.5 ps      +8.5 ps
+Hold, shift FF                   +9.2 ps      +8.8 ps
+Placed cells                     67,846       67,848
+Power (workload)                 62.79 mW     62.79 mW
+IR drop                          1.02%        1.02%
+Mutants, control draw            96.7%, 95%   96.7%, 95%
+Lines, branches                  99.3%, 98.7% 99.3%, 98.7%
+RTL simulation, bench check      51 s         76 s
+Netlist runs (gatesim)           3,620 s      4,114 s
+Mutant check                     2,953 s      3,275 s
+================================ ============ ==============
+
+At the ECO level the patched registers run, which now carries the core
+reset case, took 1,609 to 1,626 s a start on the final netlist and the
+switching run 1,613 to 1,634 s, both within the quadrupled time-outs
+(2,400 s). On the synthesized netlist each took 51 to 77 s. The own
+checks passed on both layouts: clock report and clock slew in both modes
+at SS, TT and FF, Gray buses, SLVT share, floorplan and scan chains,
+four-state from power-up on the synthesized and final netlists, and the
+scan flush.
