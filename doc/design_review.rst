@@ -99,8 +99,8 @@ part (B-3 below) was mended once the unit bench showed it.
    * - R-1
      - high
      - A lane that slips a block but keeps its clock, reset and numbering stays in service one block off its group, and a later switch loses a block
-     - The aligner compares the frame-start flags of every unpacked pair of the lanes in service; lanes that disagree take their group out, which rejoins at a common number; loss of frame lock also removes a lane
-     - bench ``slip``
+     - A lane under frame lock marks a frame start only where its expected position of index 0 holds a good overhead block, and the aligner compares the frame-start flags of every unpacked pair of the lanes in service. Lanes that disagree take their group out, which rejoins at a common number. A lane whose last expected overhead position held no good overhead block makes its group no candidate, so no group joins with its lanes out of step
+     - bench: a lane of the selected group that drops a block (``errors``) or repeats one (``skew``) in the last overhead period before a frame start, a block-lock drop with a relock one block off (``slip``), both protection lanes slipping together and a damaged overhead block 0 (``capacity``), and the slip run's earlier cases
    * - R-2
      - medium
      - One CRC error makes the next frame start's tag repeat the last checked number, and the lane leaves service at the next check
@@ -166,7 +166,7 @@ Faults found by the testbench
      - high
      - A release with protection 700 ns late (beyond the covered skew) lost both groups: the near-full flag of the working lanes fell and rose while they drained, and a second alarm hit working
      - The near-full flag falls only when the elastic buffer is empty, so one episode gives one alarm; the level leaves nine entries for the reaction, which makes EB_DEPTH 12
-     - bench ``alarm`` (two seeds); runs/capacity_alarm.rst
+     - bench ``alarm`` (two seeds); run record *Capacity alarm at release*
    * - B-2
      - medium
      - After working left, protection was released at the frame start that working had already delivered, so eight blocks were repeated on the output
@@ -442,7 +442,7 @@ the new clock. Their runs are in the run record *Speed push to 0.8 ns*.
    * - SR-8
      - medium
      - The hand-off models and OpenSTA part on cells with two inputs on one net (16.42 ps on ``haddr[6]`` in release 1.1). At 0.8 ns synthesis made 8,033 such cells, nearly all complex AND-OR and OR-AND gates with inputs tied to stand in for a smaller function
-     - Synthesis bars the eleven families of complex gates whose inputs it ties (tools/README.rst); no cell keeps two inputs on one net
+     - Synthesis bars the eleven families of complex gates whose inputs it ties (tools README); no cell keeps two inputs on one net
      - ``make tied-inputs`` in CI and in make signoff, with its negative; ``make handoff-check-open-timer``
    * - SR-9
      - medium

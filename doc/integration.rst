@@ -194,7 +194,7 @@ used for smaller functions up to release 1.2 (an AO32x1 with A1 and B1
 tied gives A1 & (A2 & A3 | B2)). The final netlist of release 1.1 had
 11,517 of them. From release 2.0 synthesis bars the complex gates whose
 inputs it ties, and ``make tied-inputs`` finds none in the synthesized
-or the final netlist (tools/README.rst), so the difference below is
+or the final netlist (tools README), so the difference below is
 release 1.1's. Their Liberty
 arcs are state-dependent, but no input of these cells is constant on the
 AHB-Lite paths, so both timers take the same arc, the slowest state for

@@ -3,7 +3,7 @@ Tuff-FPS interface specification
 
 This document gives what is seen at the ports and registers of
 ``tuff_fps``, fully enough to verify the block from it. How the block does
-it is in the specification (doc/specification.rst).
+it is in the specification.
 
 Ports
 -----
@@ -43,10 +43,12 @@ Blocks
 ------
 
 A block is 66 bits: sync header in [1:0], payload in [65:2]. Payload bit
-*i* is block bit *i* + 2. A header of 01 is a data block and 10 a control
-block. A block with header 00 or 11 is counted as a header error and is
-passed on unchanged. The block carries every block it receives, overhead
-blocks included, to the output; it never changes a block.
+*i* is block bit *i* + 2. Block bit 0 is the first bit on the line and
+arrives in port bit 0 (bit 66 for the later block of a cycle), so a data
+block arrives with ``rxN_data[1:0]`` = 2'b10 and a control block with
+2'b01. A block with header 2'b00 or 2'b11 is counted as a header error and
+is passed on unchanged. The block carries every block it receives,
+overhead blocks included, to the output; it never changes a block.
 
 Overhead format
 ---------------
@@ -54,7 +56,7 @@ Overhead format
 Every 20,461st block of a lane is an overhead block, and eight overhead
 blocks make an overhead frame of 163,688 blocks (104.8 us at the line
 rate). Thirty-two frames make a multiframe. Every overhead block is a
-control block (header 10) with these payload fields.
+control block (``rxN_data[1:0]`` = 2'b01) with these payload fields.
 
 ================= ========== ===========================================================
 Payload bits      Block      Field
@@ -85,16 +87,28 @@ bridges onto both groups.
 Lane behaviour
 --------------
 
-A lane gains overhead lock when it sees two overhead blocks 20,461 blocks
-apart whose frame indices follow each other (7 is followed by 0). It
+While hunting, a lane takes the first overhead block it sees as its
+candidate. At the position 20,461 blocks later, an overhead block with the
+next index (7 is followed by 0) gives overhead lock, one with another index
+becomes the candidate, and any other block starts the hunt again. A lane
 loses lock after three expected overhead positions in a row without an
 overhead block of the expected index. Frame lock equals overhead lock.
 Multiframe lock is gained when OMF changes and then changes again 16
 frames later, and is lost with frame lock or when OMF changes at another
 frame.
 
-The first frame that passes its CRC after frame lock gives the lane its
-sequence number; from then on the lane predicts the number of each new
+Under frame lock a lane marks a frame start, and so ``dmxM_frame``, only
+where its expected position of index 0 holds a good overhead block
+(control header, type 0x4B, O code 5, index 0). Its predicted sequence
+number and its count of frames for multiframe lock still advance at every
+expected position of index 0. A damaged overhead block 0 on one lane under
+lock therefore marks no frame start in that frame, so its group leaves
+service at that frame start (a switch after the hold-off, if it was
+selected) and can join again at the next frame start.
+
+The first frame whose three overhead blocks come at or after the block
+that gains frame lock, and that passes its CRC, gives the lane its
+sequence number. From then on the lane predicts the number of each new
 frame as the previous one plus one, whether or not the previous CRC
 passed. A frame that passes its CRC with another number is counted as a
 sequence error and takes the lane out of service; the prediction is
@@ -104,30 +118,47 @@ one for the lane's group, or a PHY number other than the lane's
 configured one, is counted as an ID mismatch and keeps the lane out of
 service until a frame passes its CRC with matching numbers.
 
-A lane is in service only when all of these hold: its rx domain is out of
-reset, its latest status has block lock and no local fault, its elastic
-buffer has neither stopped (no write for 8 core cycles, 6.4 ns) nor
-overflowed, it has frame lock and a sequence number, and its numbers
-match. High BER is a signal degrade. Remote fault is reported only.
+A lane is eligible when all of these hold: its rx domain is out of reset,
+its latest status has block lock and no local fault, its elastic buffer
+has neither stopped (no write for 8 core cycles, 6.4 ns) nor overflowed,
+it has frame lock and a sequence number, and its numbers match. A lane is
+in service while it is eligible and its group is joined. High BER is a
+signal degrade. Remote fault is reported only.
+
+A lane whose last expected overhead position did not hold a good overhead
+block (one or two misses under lock) is no candidate, and its group can
+neither be released nor join until a good overhead block comes at an
+expected position. A miss alone does not take a running group out. A lane
+that slips a block therefore leaves service at its next frame start at the
+latest, and no group joins with its lanes out of step.
 
 Alignment and output
 --------------------
 
 The lanes in service are read in lockstep: the two blocks that leave the
 block in one cycle on ``dmx0`` and ``dmx1`` are the blocks that follow the
-same frame start by the same count in each lane. A group is joined when
-both its lanes are in service.
+same frame start by the same count in each lane. A group is joined from
+its release or join until it leaves, and its two lanes are in service
+while it is joined.
 
 * With no group joined, the groups whose lanes are eligible start
   together at the first frame start whose sequence number all their lanes
-  hold.
+  hold. Lanes whose numbers lie one frame apart wait for the later
+  number. When the two lanes of a group hold numbers further apart, one
+  of them predicts a wrong number, so that group waits for its next frame
+  start and the other group can start without it.
 * A group that becomes eligible while the other runs joins at the next
   frame start of the running group. The running group's output may pause
   (``dmxM_valid`` low) for up to the skew between the groups, and never
-  skips or repeats a block.
-* A group leaves at once when one of its lanes leaves service, when its
-  lanes disagree on where a frame starts, or when it is given a capacity
-  alarm.
+  skips or repeats a block. The running lanes wait at their frame start S
+  only while every joining lane holds S or has not yet stored its frame
+  start. A joining lane that holds a frame start with another number is
+  cleared, the running group goes on without a pause, and the joining
+  group tries again at the next frame start.
+* A group leaves at once when one of its lanes is no longer eligible,
+  when its lanes disagree on where a frame starts, or when it is given a
+  capacity alarm. Lanes that disagree on a frame start are seen one pair
+  ahead, so the pair that carries that frame start is not output.
 * The lanes cover skew up to 650 ns between the earliest and the latest
   lane at +100 ppm (1,015.7 blocks) with no alarm. Beyond the covered skew
   a capacity alarm goes to the joining group if there is one, and
@@ -169,13 +200,18 @@ Requests, highest first.
 Signal fail of a group means that the group is not joined. Signal degrade
 means high BER on either of its lanes, while ``SD_ENABLE`` is set. A new
 signal fail or degrade counts only once it has lasted the hold-off time;
-one that clears counts as cleared at once. In revertive mode the selector
-waits the wait-to-restore time after the working group's signal fail or
-degrade clears before it returns from protection to working, also when
-the protection group's degrade clears in the same cycle; a higher
-request ends the wait. The selection never moves to a group that is not
-joined; a selected group that fails stays selected, with valid low, until
-a switch is allowed. Both output lanes change group in the same cycle,
+one that clears counts as cleared at once. The selector decides on these
+conditions in force together with the command and the revertive flag of
+the same configuration bundle. In revertive mode the selector waits the
+wait-to-restore time after the working group's signal fail or degrade
+clears before it returns from protection to working, also when the
+protection group's degrade clears in the same cycle; a higher request
+ends the wait. The selection never moves to a group that is not joined
+or whose signal fail is still in force; a selected group that fails stays
+selected, with valid low, until a switch is allowed. When both groups are
+released together after both failed, the selection therefore stays where
+it is unless a request of the table moves it once both signal fails have
+cleared. Both output lanes change group in the same cycle,
 and a switch between two joined groups loses, repeats and reorders no
 block. At reset the working group is selected.
 
@@ -190,12 +226,12 @@ Freeze (``COMMAND`` = 5) holds the selection where it is. It is present
 from release 1.2, which made it as an ECO on release 1.1's layout, and
 release 2.0 has it in the RTL. Release 1.1 takes the value 5 as no
 command. Freeze stands in the core from the core clock edge on which the
-core takes the command (the end of the configuration transfer,
-``SYNC_STATUS[0]``) until the edge on which it takes the next one. While
-it stands, the selection does not change for any request, so a switch that
-is not yet made when Freeze takes effect is not made. A selected group
-that fails stays selected, with valid low, as when no joined group is
-available.
+selector takes the command, one core cycle after the configuration bundle
+reaches the core and before the transfer ends (``SYNC_STATUS[0]``), until
+the edge on which it takes the next one. While it stands, the selection
+does not change for any request, so a switch that is not yet made when
+Freeze takes effect is not made. A selected group that fails stays
+selected, with valid low, as when no joined group is available.
 
 Freeze is not a request. The hold-off filters and the conditions in force
 run as without it, and the request in force (``STATUS[10:8]``) and the
@@ -215,17 +251,18 @@ examples, in revertive mode:
 
 When ``COMMAND`` is overwritten and the new value reaches the core, the
 selector acts on the request then in force under its usual rules: never
-to a group that is not joined, both output lanes in the same cycle, and
-between two joined groups with no block lost, repeated or reordered.
+to a group that is not joined or whose signal fail is still in force,
+both output lanes in the same cycle, and between two joined groups with
+no block lost, repeated or reordered.
 ``SWITCHES`` and ``INT_STATUS[0]`` count only real changes of the
 selection, so a request that Freeze holds back counts nothing, and
 neither does the command itself.
 
-A switch that the core makes on the same edge on which it takes Freeze
-stands, because the selector decided it from the request before Freeze.
-From the next edge on the selection holds. A write of Freeze while a
-condition changes can therefore find either group selected once the
-transfer ends; the group selected then is the one held.
+A switch that the core makes on the same edge on which the selector
+takes Freeze stands, because the selector decided it from the request
+before Freeze. From the next edge on the selection holds. A write of
+Freeze while a condition changes can therefore find either group selected
+once the transfer ends; the group selected then is the one held.
 
 Freeze across resets follows from the reset rules below:
 
@@ -270,13 +307,15 @@ Offset  Name           Side Type Fields
 0x028   INT_MASK       hclk RW   enables of INT_STATUS bits (reset 0)
 0x02C   SYNC_STATUS    hclk RO   [0] configuration transfer pending, [1] core side not ready
 0x040   STATUS         core RO   [0] selected group (1 protection), [1] working joined,
-                                 [2] protection joined, [3] SF working, [4] SF protection,
-                                 [5] SD working, [6] SD protection, [10:8] request in force
-                                 (the row number of the request table, 0 for none),
-                                 [11] hold-off running, [12] WTR running
+                                 [2] protection joined, [3], [4] signal fail and [5], [6]
+                                 signal degrade in force for working and protection, after
+                                 the hold-off (a group in signal fail shows no degrade),
+                                 [10:8] request in force (the row number of the request
+                                 table, 0 for none), [11] hold-off running, [12] WTR running
 0x044   LANE_STATUS    core RO   [8N+7:8N] lane N: [0] block lock, [1] high BER, [2] local fault,
                                  [3] remote fault, [4] frame lock, [5] multiframe lock,
-                                 [6] numbered, [7] in service
+                                 [6] numbered, [7] in service (eligible with its group
+                                 joined)
 0x048   SKEW           core RO   [10:0] current skew in blocks between the lanes in service,
                                  [26:16] largest since core reset
 0x04C   SWITCHES       core RO   number of selection changes
@@ -287,8 +326,8 @@ Offset  Name           Side Type Fields
   0x20N
 0x088 + SEQ_ERRORS     core RO   lane N: checked sequence numbers that differ from the prediction
   0x20N
-0x08C + LOCK_LOSSES    core RO   lane N: losses of frame lock
-  0x20N
+0x08C + LOCK_LOSSES    core RO   lane N: losses of frame lock by the lock rule; a reset does
+  0x20N                          not count
 0x090 + PARITY_ERRORS  core RO   lane N: delay-line parity errors
   0x20N
 0x094 + ID_ERRORS      core RO   lane N: group or PHY number mismatches
@@ -371,6 +410,17 @@ release of both groups                     the frame start of the group that sta
                                            hold-off; no block repeats or goes back
 Counter increment and snapshot load in     the snapshot holds the value before or after the
 the same cycle                             increment; the next snapshot has it
+One bundle that changes ``COMMAND`` or     the selector takes the new command and revertive
+``REVERTIVE`` and ``SD_ENABLE`` or         flag on the edge on which its hold-off filters take
+``HOLDOFF``                                the conditions that the new ``SD_ENABLE`` and
+                                           ``HOLDOFF`` give, and decides on them together
+Both groups released together after both   the selection stays where it is, since it never
+failed                                     moves to a group whose signal fail is still in
+                                           force; a request of the table can move it once
+                                           both signal fails have cleared
+New ``HOLDOFF``, ``WTR`` or ``TICK``       each compares its count with the value in force, so
+while the hold-off, the wait to restore    it ends when its count reaches the new value, at
+or the tick prescaler runs                 once if the count is already past it
 ========================================== ===================================================
 
 Resets

@@ -11,7 +11,7 @@ reordering a block. The chip carries four instances, one per protected
 2x100G group.
 
 Ports, registers, the overhead format and reset behaviour, as seen from
-outside, are in the interface specification (doc/interface.rst). This
+outside, are in the interface specification. This
 document describes how the block works inside, its clocks, its floorplan
 and its budgets.
 
@@ -26,7 +26,7 @@ Functional clocks                ``rx_clk0`` to ``rx_clk3``, ``core_clk``, ``hcl
 Scan clock                       ``scan_clk``, one SDC clock on all six clock ports
 Modes                            ``func`` (scan_en = 0, test_mode = 0), ``shift`` (scan_en = 1, test_mode = 1)
 Resets (active low)              ``rx0_rst_n`` to ``rx3_rst_n``, ``core_rst_n``, ``hresetn``
-Sizing parameter                 ``EB_DEPTH``, entries of each elastic buffer (6 to 12)
+Sizing parameter                 ``EB_DEPTH``, entries of each elastic buffer, 12 (the Gray code and its proof hold from 6 to 12, but the capacity alarm needs 12)
 ================================ ===========================================
 
 Lanes 0 and 1 are PHYs A and B of the working group, lanes 2 and 3 PHYs A
@@ -61,8 +61,11 @@ Register block            hclk,        AHB-Lite slave, configuration and command
 
 A block is 66 bits with its sync header in bits [1:0] and its payload in
 bits [65:2]. A lane word holds two blocks, the earlier in bits [65:0].
-Header 01 is a data block and 10 a control block. Headers 00 and 11 are
-errors, which are counted and passed on unchanged.
+Block bit 0 is the first bit on the line and arrives in port bit 0
+(``rxN_data[0]``, and ``[66]`` for the later block), so a data block has
+[1:0] = 2'b10 and a control block, every overhead block included, 2'b01.
+Headers 2'b00 and 2'b11 are errors, which are counted and passed on
+unchanged.
 
 Lane front end and elastic buffer
 ---------------------------------
@@ -119,7 +122,12 @@ overhead format is given in the interface specification.
 * Overhead lock is gained when two overhead blocks are seen 20,461 blocks
   apart with consecutive frame indices, and lost after three expected
   positions in a row without a good overhead block. Frame lock equals
-  overhead lock; a frame start is the overhead block with index 0.
+  overhead lock.
+* Under frame lock a frame start is marked only where the expected
+  position of index 0 holds a good overhead block (control header, type
+  0x4B, O code 5, index 0). A lane that has slipped a block has no
+  overhead block where its partner has one, so it marks no frame start
+  there.
 * Multiframe lock is gained when the OMF bit changes and changes again 16
   frames later, and lost with frame lock or when OMF changes at any other
   frame.
@@ -133,19 +141,27 @@ overhead format is given in the interface specification.
 The sequence number of a frame is carried in its second overhead block
 and checked with the CRC in its third, some 26 us after the frame start
 has entered the delay line. The monitor therefore keeps a predicted
-number. It increments modulo 65,536 at every frame start, whether or not
-the previous CRC passed, and tags that frame start with the new value.
-The first frame that passes its CRC after frame lock loads the prediction
-with its checked number; from then on the lane is *numbered*. A later
-checked number that differs from the prediction is counted as a sequence
-error, reloads the prediction and takes the lane out of service for one
-join cycle. A single errored overhead frame therefore only costs a count.
-Loss of frame lock clears *numbered*.
+number. It increments modulo 65,536 at every expected position of index
+0, whether or not a frame start is marked there and whether or not the
+previous CRC passed, and tags a frame start marked there with the new
+value. The count of frames for multiframe lock advances at the same
+positions. The first frame whose three overhead blocks come at or after
+the block that gains frame lock, and that passes its CRC, loads the
+prediction with its checked number; from then on the lane is *numbered*.
+A later checked number that differs from the prediction is counted as a
+sequence error, reloads the prediction and takes the lane out of service
+for one join cycle. A single frame that fails its CRC therefore only
+costs a count. Loss of frame lock clears *numbered*.
 
 A lane is eligible for service when all of these hold: its rx domain is
 out of reset, block lock is set and local fault clear in the latest
 entry, the elastic buffer is neither dead nor overflowed, the lane has
-frame lock and is numbered, and its group and PHY numbers match.
+frame lock and is numbered, and its group and PHY numbers match. The
+monitor also reports whether the lane's last expected overhead position
+held a good overhead block. A lane with one or two misses under lock
+stays eligible, so a miss alone does not take a running group out, but
+it makes its group no candidate for a release or a join (aligner, below)
+until a good overhead block comes at an expected position.
 
 Delay line
 ----------
@@ -303,16 +319,25 @@ Aligner
 
 The aligner decides which groups are in service (*joined*), when read
 pointers are loaded, and in which cycles every lane in service advances.
-It sees each lane's eligibility, frame-start register, look-ahead flags
-and occupancy, and the elastic buffers' near-full flags. Service is held
-per group: a group is joined when both of its lanes are in service, and a
-lane that leaves service takes its group out with it.
+It sees each lane's eligibility, whether its last expected overhead
+position held a good overhead block, its frame-start register, look-ahead
+flags and occupancy, and the elastic buffers' near-full flags. Service is
+held per group: the two lanes of a joined group are in service, and a lane
+that is no longer eligible takes its group out with it.
 
 *Release.* With no group joined, the candidates are the groups whose two
-lanes are eligible. As soon as every candidate lane holds a registered
+lanes are eligible and found a good overhead block at their last expected
+overhead position. As soon as every candidate lane holds a registered
 frame start with one common sequence number S, the aligner loads each of
 their read pointers with the address of its own S and marks the groups
-joined. Lanes that wait for a release protect their S.
+joined. Lanes that wait for a release protect their S. A candidate lane
+whose number is one frame older than another's can never meet it, so its
+frame start is cleared and it takes its next one. When the two lanes of
+one group hold numbers more than one frame apart, one of them predicts a
+wrong number (after a sequence jump, for example). Both frame starts are
+cleared and the group is barred, as after a capacity alarm, until it
+stores a new frame start, so the other group can be released without it.
+The lane's next checked frame then reloads its prediction.
 
 *Lockstep.* While any group is joined, the aligner advances every lane in
 service by two blocks in each cycle in which every such lane holds the
@@ -328,10 +353,13 @@ copies) before their first pair reaches the output registers.
 *Join.* A candidate group that is not joined joins at the next frame
 start of the running lanes. When the running lanes reach a frame start
 with number S, the aligner holds them there. If the joining lanes already
-hold S, it loads their read pointers and resumes after one cycle. If they
-do not hold S yet, the running lanes wait until they do, so the running
-group's output only pauses (``dmxM_valid`` low) and never skips or
-repeats. The pause lasts at most the skew between the groups.
+hold S, it loads their read pointers and resumes after one cycle. The
+running lanes wait at S only while every joining lane holds S or has not
+yet stored its frame start, so the running group's output only pauses
+(``dmxM_valid`` low) and never skips or repeats. The pause lasts at most
+the skew between the groups. A joining lane that holds a frame start
+with another number is cleared, the running group goes on without a
+pause, and the joining group tries again at the next frame start.
 
 *Leaving service.* A group leaves service at once when one of its lanes
 is no longer eligible, when its lanes disagree on where frame starts
@@ -343,16 +371,26 @@ sequence number.
 flags of the pairs that the lanes in service unpack. All must mark the
 same positions. When the two lanes of a group disagree, that group
 leaves. When the groups disagree but each agrees inside, the group that is
-not selected leaves. A lane that slips a block therefore leaves service
-at its next frame start at the latest.
+not selected leaves. The same compare is made one pair ahead, on the
+look-ahead flags of the pair that the next advance reads, so a group
+leaves before the pair that carries the disputed frame start is read and
+no pair out of step follows that frame start. A lane that slips a block
+marks no frame start where its partner marks one, so it leaves service
+at its next frame start at the latest. A lane that slipped while out of service misses its expected
+overhead positions and keeps its group from being a candidate until it
+has locked again, so no group joins with its lanes out of step.
 
 *Capacity alarm.* When a protecting lane's elastic buffer reaches
 ``near_full``, the skew has outgrown the storage. If a group is joining,
 the alarm goes to that group. Otherwise it goes to the group of the lane
 in service (or waiting for release) that holds the fewest blocks, because
-that lane is the one holding the others back. The alarmed group leaves
-service or candidacy, its lanes' frame-start registers are cleared, and
-the alarm is counted for the group.
+that lane is the one holding the others back. A waiting lane without a
+frame start counts as holding no blocks, and a tie goes to the lower
+lane. The alarmed group leaves service or candidacy, its lanes'
+frame-start registers are cleared, and the alarm is counted for the
+group. The alarmed group is no candidate until one of its lanes stores a
+new frame start, so it can take a second alarm before the other group is
+released.
 
 The Murphi models in ``model/`` check these rules. The findings and the
 decisions they forced are listed under `Model checking`_.
@@ -364,8 +402,11 @@ The selector implements 1+1 unidirectional protection with the far end
 bridging permanently, so the decision is local. It takes signal fail
 (a group that is not joined), signal degrade (high BER on either lane of
 a group, when enabled), the standing command and the configuration, and
-drives the select decision register. Requests are served in this order,
-highest first.
+drives the select decision register. It registers the command and the
+revertive flag beside its hold-off filters, so each decision is made on
+the conditions in force together with the command and the revertive flag
+of the same configuration bundle, one core cycle after the bundle reaches
+the core. Requests are served in this order, highest first.
 
 === ============================== ===================
 #   Request                        Selects
@@ -389,10 +430,13 @@ wait-to-restore timer and returns to working when it expires, unless a
 higher request comes first. The working group's degrade counts as that
 cause even while protection is degraded too, so a return after both
 degrades clear in the same cycle (``SD_ENABLE`` cleared, for example) also
-waits. The selector never moves the selection to a
-group that is not joined; a selected group that fails stays selected, with
-``dmxM_valid`` low, until its hold-off expires and a joined group is
-available. Timers count ticks of a programmable prescaler.
+waits. The selector never moves the selection to a group that is not
+joined or whose signal fail is still in force. A selected group that
+fails stays selected, with ``dmxM_valid`` low, until its hold-off expires
+and a joined group is available. When both groups are released together
+after both failed, the selection stays where it is unless a request of
+the table moves it once both signal fails have cleared. Timers count
+ticks of a programmable prescaler.
 
 Freeze (``COMMAND`` = 5) holds the decision register. It is part of the
 block from release 1.2, which made it as an ECO on release 1.1's routed
@@ -566,7 +610,7 @@ core tree's 316.1 ps, and read core_clk's latest pin at 330.8 ps.
 ``make clock-report`` on the routed layout gives the latest pins at SS
 as 321.8 ps (core_clk), 309.8, 319.1, 307.1 and 318.3 ps (rx_clk0 to 3)
 and 305.3 ps (hclk), all under the aim, with core_clk spread over 50.6 ps
-and each rx tree over 8 ps or less (runs/speed_push.rst). The core tree
+and each rx tree over 8 ps or less (run record *Speed push to 0.8 ns*). The core tree
 still clocks its ungated registers as late as the gated ones; hanging the
 clock gates higher in it has not been tried.
 
@@ -1033,34 +1077,46 @@ selected by plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 Run                What it checks
 ================== ==================================================================
 workload           four lanes at line rate with ppm offsets, skew inside each group and
-                   between the groups; sustained traffic and the output rate; each
-                   reset alone in mid-traffic with an access in the first cycle after
+                   between the groups; frame lock at the second overhead block;
+                   sustained traffic and the output rate; one configuration bundle
+                   with a new command and a new degrade setting; both groups degraded
+                   and released together; each reset alone in mid-traffic with an
+                   access in the first cycle after
 capacity           every rx clock at the core period, frame starts in all four word
-                   slots; prints ``FIGURE lane_blocks_per_cycle``
+                   slots; prints ``FIGURE lane_blocks_per_cycle``; a lane number more
+                   than one frame off at the first release; a damaged overhead block 0
+                   on a standby lane; both protection lanes slipping together
 switching          manual, forced and lockout commands, hold-off, wait-to-restore,
                    signal degrade, fail of the selected and the standby group, a
                    forced switch and a working fail inside the joining window
 errors             header errors, a CRC error on the numbered frame, a sequence jump,
-                   group and PHY mismatches, every counter over AHB
+                   group and PHY mismatches, every counter over AHB; a selected lane
+                   that drops a block before a frame start
 registers          the register map, ERROR responses, interrupt, a write and a read in
                    the first cycle after ``hresetn``
 reset_lengths      every reset at its minimum length, alone and together, in each
                    phase of a configuration transfer, from a random start
 skew               650 ns at +100 ppm in every gather phase, then skew growing past
-                   the covered skew, which must alarm the late group only
+                   the covered skew, which must alarm the late group only; a selected
+                   lane that repeats a block before a frame start
 slip               a lane that slips a block leaves service and rejoins at a common
                    number; a full delay line on the early lane is not a dead lane; a
                    CRC error on lane 1 alone is counted, sets ``INT_STATUS[4]`` and
-                   changes nothing else
+                   changes nothing else; a block-lock drop with a relock one block off
+                   never joins out of step
 alarm              a release with one group beyond the covered skew
 release_alarm      an alarm that meets a release before the first advance; the output
-                   starts at the frame start of the group that stays
+                   starts at the frame start of the group that stays; both groups
+                   released together under a forced switch; a joining lane with
+                   another number, which must cost no pause beyond the skew and no
+                   alarm
 late_working       lane 3 alone waits 651 ns for the release, and both fields of
                    ``SKEW`` show that skew. Working then falls beyond the covered
                    skew, which alarms working only. In a second release protection
                    starts alone with lane 3 ahead, and working comes back 300 ns late
                    holding a frame start that protection has already carried, which
-                   must cost no alarm
+                   must cost no alarm; both groups released together in non-revertive
+                   mode
 multiframe_lock    multiframe lock on the second OMF change, 16 frames after the first,
                    and none on a change 16 frame starts after the lane's first frame
                    start; lanes 1 and 3 alone at the core period, so nothing is released
