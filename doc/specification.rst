@@ -1023,6 +1023,12 @@ specification's Freeze command. Synthesized at 0.8 ns with the complex
 gates barred that synthesis would give tied inputs, the netlist has
 58,417 cells (10,325.7 um2) and fills 48.8% of the L, under the ceiling.
 
+For release 2.0.1, commits 1cf3f8a, d207bee and 3bc4154 change the
+overhead monitor, the aligner, the selector and the top, for four faults
+that bench cases showed at the ports (run record *Design fixes after
+release 2.0*). The netlist has 58,492 cells (10,354.8 um2) in the
+floorplan and fills 48.9% of the L.
+
 The floorplan draws this box and notch as fixed numbers and does not derive
 them from the netlist, so a later netlist, an ECO's included, cannot move
 the outline, the pins or the SRAMs. It reports the utilization of the L by
@@ -1147,12 +1153,12 @@ starts. Two runs stand in the sign-off configuration's extra bench
 instead, which counts for coverage and mutants only: the second alarm seed
 (``test=alarm,seed=32``, other phases of the core and bus clocks) and
 multiframe_lock. Multiframe lock needs 16 frames between OMF changes. Even
-with the rx clocks at the core period that is about 1.3 ms of traffic at
-0.94118 ns and 1.1 ms at 0.8 ns (the run ends at 1,340,057 ns and
-1,139,067 ns). At 0.94118 ns that took 15.1 s in the sign-off bench check
-at commit e7d54de, and would take about an hour a start at gate level.
-Lane 1 skips one rx edge between its two changes, so that they lie an odd
-number of core cycles apart. ``make -C tb bench`` runs the twelve and the
+with the rx clocks at the core period, lane 1 gains it at frame 32 and
+lane 3, whose first frame start falls on an OMF change, only at frame 48,
+which is about 2.5 ms of traffic at 0.94118 ns and 2.1 ms at 0.8 ns (the
+run ends at 2,495,504 ns and 2,121,194 ns, 66 s in the simulator), and
+would take hours a start at gate level. Lane 1 skips one rx edge between
+its two changes, so that they lie an odd number of core cycles apart. ``make -C tb bench`` runs the twelve and the
 extra two. The longer ``make -C tb multiframe`` (2 ms of traffic, four
 lanes at line rate) also holds the lock into the next multiframe and loses
 it on an OMF change out of turn. It stays out of both lists.

@@ -33,8 +33,8 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 # The second alarm seed and the multiframe lock run count for coverage and
 # mutants. They stay out of the bench list, which holds twelve runs, and out
-# of the netlist runs, where multiframe lock (1.3 ms) would take about an
-# hour a start.
+# of the netlist runs, where multiframe lock (2.1 ms) would take hours a
+# start.
 [[extra_bench]]
 top = "tuff_fps_tb"
 files = ["model/fps_ref.sv", "tb/tuff_fps_tb.sv"]
