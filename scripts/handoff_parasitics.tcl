@@ -49,8 +49,9 @@ foreach line [split $text "\n"] {
   if {$pin eq ""} {
     error "unparsed line in the annotation report: $line"
   }
+  # An output pin on no net comes back as an object without a name
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  if {$net eq "" || [catch {get_full_name $net}]} {
     incr open_pins
     continue
   }
