@@ -1,14 +1,12 @@
 include = "signoff/tuff_fps.limits.toml"
 design = "design.json"
 
-# The twelve bench runs take 63 to 75 s against the 40 s that sign-off
-# plans for. The switching run carries the Freeze cases and two more frames
-# of held signal fails, and the registers run the core reset under Freeze
-# (353 us); on a netlist at 0.8 ns each took about 2,050 s a start (run
-# record Bench at any core period). Release 1.2's runs show about ten
-# minutes of time-out for each step of patience, so 4 would leave 17% and
-# 6 leaves room for both
-patience = 6
+# The twelve bench runs take about 114 s against the 40 s that sign-off
+# plans for. The capacity run (348 us with every lane at the core period)
+# took 2,530 to 2,910 s a start on the final netlist in the release 2.0.1
+# record run, with the machine shared, against the 3,600 s that patience 6
+# gives (about ten minutes a step); 8 gives 4,800 s
+patience = 8
 
 [files]
 synth = "build/synth/tuff_fps.v"
