@@ -438,6 +438,66 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (release 2.0)
+   * - 43
+     - routed, release 2.0.1's first RTL without the release rule (working tree before 1cf3f8a)
+     - 12
+     - 46.5
+     - 0
+     - 4.4
+     - 0
+     - 0
+     - 47,057
+     - design_fixes.rst
+   * - 44
+     - routed, the release rule as three equality compares a pair (working tree before 1cf3f8a): 60,252 cells synthesized
+     - 12
+     - 30.9
+     - 0
+     - 1.3
+     - 0
+     - 0
+     - 47,057
+     - design_fixes.rst
+   * - 45
+     - routed, the release rule from the order compare's difference (1cf3f8a): 58,411 cells synthesized
+     - 12
+     - 51.6
+     - 0
+     - 5.2
+     - 0
+     - 0
+     - 47,057
+     - design_fixes.rst
+   * - 46
+     - routed, the selector's configuration copies with a reset (d207bee)
+     - 12
+     - 38.9
+     - 0
+     - 6.5
+     - 0
+     - 0
+     - 47,057
+     - design_fixes.rst
+   * - 47
+     - routed, the look-ahead frame compare and the group-wise release rule (3bc4154): the release 2.0.1 layout
+     - 12
+     - 47.1
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - 47,057
+     - design_fixes.rst
+   * - 48
+     - sign-off, make signoff SIGNOFF_FLAGS=--record (f0e6169, release 2.0.1): SIGNOFF PASS, exit 0, 135.8 min
+     - 12
+     - 47.1
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (release 2.0.1)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with
@@ -457,3 +517,6 @@ Runs 36 to 39 read setup and hold from the ECO stage's report on the
 routed layout (hold in functional mode at FF before that stage's repair);
 run 36 was also read by sign-off's slack check, and runs 40 to 42 are
 sign-off's whole runs. Run 38 was built in a separate checkout on 4 threads.
+Runs 43 to 47 read setup and hold from the ECO stage's report in the
+same way; each is a whole ``make gds`` of the working checkout on 4
+threads.
