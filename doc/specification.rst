@@ -604,13 +604,16 @@ more than the tree was short. The stage then writes each tree's latest
 pin at SS, by its placement estimate, against the 350 ps limit and the
 design's aim of 325 ps, and stops with FLW-0065 when core_clk or an rx
 tree is over the limit. The aim leaves the chip's top room to balance
-the block. On the release 2.0 layout the stage put 6, 5, 5 and 5 buffers
-at the rx roots and 4 at hclk's, each tree's mean within 8.1 ps of the
-core tree's 316.1 ps, and read core_clk's latest pin at 330.8 ps.
-``make clock-report`` on the routed layout gives the latest pins at SS
-as 321.8 ps (core_clk), 309.8, 319.1, 307.1 and 318.3 ps (rx_clk0 to 3)
-and 305.3 ps (hclk), all under the aim, with core_clk spread over 50.6 ps
-and each rx tree over 8 ps or less (run record *Speed push to 0.8 ns*). The core tree
+the block. On the release 2.0.1 layout the stage put 7, 5, 7 and 6
+buffers at the rx roots and 6 at hclk's, each tree's mean within 8.5 ps
+of the core tree's 333.8 ps, and read every latest pin over the aim
+(core_clk 341.6 ps, rx_clk2 345.3 ps) but under the limit. ``make
+clock-report`` on the routed layout gives the latest pins at SS as
+336.3 ps (core_clk), 331.6, 327.8, 343.6 and 334.5 ps (rx_clk0 to 3)
+and 335.7 ps (hclk), with core_clk spread over 44.8 ps and each rx tree
+over 9 ps or less (record run of release 2.0.1). The core tree's mean is
+17.7 ps later than release 2.0's 316.1 ps, where every pin was under the
+aim (core_clk 321.8 ps); the cause was not traced. The core tree
 still clocks its ungated registers as late as the gated ones; hanging the
 clock gates higher in it has not been tried.
 
@@ -667,10 +670,10 @@ an edge over 50 ps at SS, by the stage's own estimate, is moved to the next
 stronger buffer. ``make clock-slew`` measures the slew at every tree pin of
 the routed layout, in both modes at SS, TT and FF, and fails on any pin over
 the limit. Sign-off's own clock check holds the register clock pins to
-60 ps at TT. On the release 2.0 layout the worst tree pin is 51.1 ps at
-SS, at the input of the buffer beside the rx_clk1 port, which the port's
-driver sets; the worst register clock pin is 46.2 ps at SS and sign-off
-reads 32.1 ps at the registers at TT. The slew loop moved no buffer in
+60 ps at TT. On the release 2.0.1 layout the worst tree pin is 50.9 ps at
+SS, at the input of the buffer beside the rx_clk2 port, which the port's
+driver sets; the worst register clock pin is 45.5 ps at SS and sign-off
+reads 32.0 ps at the registers at TT. The slew loop moved two buffers in
 that build.
 
 The leaves of the trees are BUFx4f, the weakest buffer that the slew loop
@@ -927,8 +930,10 @@ difference. ``EB_DEPTH`` is 12 although the count alone would call for 6,
 because the capacity alarm needs the entries (see the elastic buffer
 above). Release 2.0 holds 68,627 placed cells (58,417 synthesized) with
 2,160 hold cells; the netlist synthesized for 0.8 ns and without the tied
-complex gates is 471 cells larger than release 1.1's. The run records in
-runs/ give the counts of each run.
+complex gates is 471 cells larger than release 1.1's. Release 2.0.1 holds
+70,566 (58,492 synthesized) with 3,257 hold cells, its placement and hold
+repair making most of the difference. The run records in runs/ give the
+counts of each run.
 
 Power
 -----
@@ -976,7 +981,10 @@ in the registers' data and outputs, 2.7 mW in logic from synthesis,
 cells and 0.18 mW in the port buffers (``make census``). The twelve SRAMs
 draw 42.3 mW by their Liberty, against 36.3 mW at 0.94118 ns. The 1,601
 SLVT cells leak 16.4 uW of the cells' 36.7 uW at TT (run record *Speed
-push to 0.8 ns*).
+push to 0.8 ns*). On release 2.0.1's layout the cells draw 30.7 mW:
+13.5 mW in the register clock pins, 7.9 mW in the clock network, 3.0 mW
+in the registers' data and outputs, 2.8 mW in logic from synthesis and
+0.36 mW in the 3,257 hold cells (``make census`` on the record build).
 
 RTL freeze
 ----------
