@@ -99,8 +99,8 @@ part (B-3 below) was mended once the unit bench showed it.
    * - R-1
      - high
      - A lane that slips a block but keeps its clock, reset and numbering stays in service one block off its group, and a later switch loses a block
-     - A lane under frame lock marks a frame start only where its expected position of index 0 holds a good overhead block, and the aligner compares the frame-start flags of every unpacked pair of the lanes in service. Lanes that disagree take their group out, which rejoins at a common number. A lane whose last expected overhead position held no good overhead block makes its group no candidate, so no group joins with its lanes out of step
-     - bench: a lane of the selected group that drops a block (``errors``) or repeats one (``skew``) in the last overhead period before a frame start, a block-lock drop with a relock one block off (``slip``), both protection lanes slipping together and a damaged overhead block 0 (``capacity``), and the slip run's earlier cases
+     - A lane under frame lock marks a frame start at its expected position of index 0 unless an overhead block of index 0 lies within two blocks before or after it, as it does on a lane that has slipped, and the aligner compares the frame-start flags of every unpacked pair of the lanes in service and one pair ahead. Lanes that disagree take their group out, which rejoins at a common number. A damaged overhead block 0 has no block 0 beside it and is marked by its position, so its group stays in service. A lane whose last expected overhead position held no good overhead block makes its group no candidate, so no group joins with its lanes out of step
+     - bench: a lane of the selected group that drops a block (``errors``) or repeats one (``skew``) in the last overhead period before a frame start, a block-lock drop with a relock one block off (``slip``), both protection lanes slipping together in the frame of a damaged block 0 on working, and damaged overhead blocks 0 (sync header 00 and 11, type, index) on either group with no pause or switch (``capacity``), O code 7 with working alone (``alarm``), and the slip run's earlier cases
    * - R-2
      - medium
      - One CRC error makes the next frame start's tag repeat the last checked number, and the lane leaves service at the next check
@@ -395,7 +395,7 @@ are the bench's.
      - medium
      - ``make -C tb covered-sweep`` passes no period and counts any run without BENCH PASS as an alarm. Once a missing period fails the bench, every probe reads as an alarm at 648 ns, a false miss of the 650 ns requirement. At 0.8 ns the skew covered lies near the top of the 648 to 656 ns range, where a clean end would print as an alarm
      - One ``PERIOD_NS`` in tb/Makefile, from design.json and overridable, passed to every target that runs the simulator. The search tells a capacity alarm from any other failure by the ``ALARMS`` line of the covered-skew run, needs a clean low end and an alarmed high end, and searches 648 to 664 ns
-     - ``make -C tb covered-sweep`` at 0.94118 ns (651.4 to 652.6 ns), 0.8 ns (654.0 to 654.8 ns) and 1.0 ns (650.5 to 651.2 ns); ``make -C tb covered-sweep-negative`` in CI
+     - ``make -C tb covered-sweep`` at 0.94118 ns (651.4 to 652.6 ns), 0.8 ns (654.0 to 654.8 ns, and 654.8 ns from release 2.0.2) and 1.0 ns (650.5 to 651.2 ns); ``make -C tb covered-sweep-negative`` in CI
    * - SR-5
      - medium
      - The patched switching run took about 1,560 s a start on the ECO's netlist at 0.94118 ns and needed patience 4, which lives in the ECO level's configuration. The speed grade drops that configuration and keeps patience 2, while 18% more core edges and the new Freeze cases lengthen the netlist runs, so gatesim would time out

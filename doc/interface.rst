@@ -97,14 +97,16 @@ Multiframe lock is gained when OMF changes and then changes again 16
 frames later, and is lost with frame lock or when OMF changes at another
 frame.
 
-Under frame lock a lane marks a frame start, and so ``dmxM_frame``, only
-where its expected position of index 0 holds a good overhead block
-(control header, type 0x4B, O code 5, index 0). Its predicted sequence
-number and its count of frames for multiframe lock still advance at every
-expected position of index 0. A damaged overhead block 0 on one lane under
-lock therefore marks no frame start in that frame, so its group leaves
-service at that frame start (a switch after the hold-off, if it was
-selected) and can join again at the next frame start.
+Under frame lock a lane marks a frame start, and so ``dmxM_frame``, at
+its expected position of index 0, unless an overhead block with index 0
+(control header, type 0x4B, O code 5) lies one or two blocks before or
+after that position: the lane has then slipped and marks no frame start
+there. Its predicted sequence number and its count of frames for
+multiframe lock advance at every expected position of index 0. A damaged
+overhead block 0 on one lane under lock (a line error in its header,
+type, O code or index) costs at most a count, a header error where the
+header is hit, and its group stays in service with no pause and no
+switch.
 
 The first frame whose three overhead blocks come at or after the block
 that gains frame lock, and that passes its CRC, gives the lane its
@@ -146,7 +148,9 @@ while it is joined.
   hold. Lanes whose numbers lie one frame apart wait for the later
   number. When the two lanes of a group hold numbers further apart, one
   of them predicts a wrong number, so that group waits for its next frame
-  start and the other group can start without it.
+  start and the other group can start without it. When each group agrees
+  inside but the two groups lie further apart, the selected group starts
+  alone and the other waits for its next frame start.
 * A group that becomes eligible while the other runs joins at the next
   frame start of the running group. The running group's output may pause
   (``dmxM_valid`` low) for up to the skew between the groups, and never
@@ -163,9 +167,10 @@ while it is joined.
   lane at +100 ppm (1,015.7 blocks) with no alarm. Beyond the covered skew
   a capacity alarm goes to the joining group if there is one, and
   otherwise to the group of the lane that holds the fewest blocks. The
-  covered skew depends on the clock phases and the core period: 654.0 to
-  654.8 ns at 1.25 GHz, and 651.4 to 652.6 ns in release 1.2 at
-  1.0625 GHz (run record *Bench at any core period*).
+  covered skew depends on the clock phases and the core period: 654.8 ns
+  at 1.25 GHz over twelve clock phases (run record *Design fixes after
+  release 2.0.1*), and 651.4 to 652.6 ns in release 1.2 at 1.0625 GHz
+  (run record *Bench at any core period*).
 
 ``dmxM_valid`` is high in each cycle in which the selected group advances,
 and carries its lane's two blocks. The output starts with a release, and

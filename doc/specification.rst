@@ -123,11 +123,17 @@ overhead format is given in the interface specification.
   apart with consecutive frame indices, and lost after three expected
   positions in a row without a good overhead block. Frame lock equals
   overhead lock.
-* Under frame lock a frame start is marked only where the expected
-  position of index 0 holds a good overhead block (control header, type
-  0x4B, O code 5, index 0). A lane that has slipped a block has no
-  overhead block where its partner has one, so it marks no frame start
-  there.
+* Under frame lock a frame start is marked at the expected position of
+  index 0, good block or not, as the lock rule counts every expected
+  position, unless an overhead block with index 0 (control header, type
+  0x4B, O code 5) lies among the other five blocks of the pair before,
+  the pair itself and the pair after, which reach two blocks either way.
+  A lane that has slipped one or two blocks has its overhead block 0
+  there, so it marks no frame start where its partner marks one. A
+  damaged block 0 leaves none beside the position, so the lane marks its
+  frame start with its partner. To see the pair after the position, the
+  monitor holds each pair until the next pair is read, and checks the
+  held pair with the next one beside it.
 * Multiframe lock is gained when the OMF bit changes and changes again 16
   frames later, and lost with frame lock or when OMF changes at any other
   frame.
@@ -150,8 +156,10 @@ the block that gains frame lock, and that passes its CRC, loads the
 prediction with its checked number; from then on the lane is *numbered*.
 A later checked number that differs from the prediction is counted as a
 sequence error, reloads the prediction and takes the lane out of service
-for one join cycle. A single frame that fails its CRC therefore only
-costs a count. Loss of frame lock clears *numbered*.
+for one join cycle. A single errored overhead frame therefore only costs
+a count: a failed CRC is counted, and a damaged overhead block 0 leaves
+the frame start marked and the frame unchecked, with a header error
+counted where its header is hit. Loss of frame lock clears *numbered*.
 
 A lane is eligible for service when all of these hold: its rx domain is
 out of reset, block lock is set and local fault clear in the latest
@@ -239,9 +247,9 @@ With every rx clock at +100 ppm a lane delivers 1.5627 G blocks/s, so the
 between the groups) is 1,015.7 blocks. While the latest lane's frame start
 is on its way, the earliest lane holds all of that skew, waiting for the
 release, in its SRAM (1,024 blocks), its read buffer (three words), its
-gather and extra registers and, up to the capacity alarm, 2 x
-(``EB_DEPTH`` - 9) = 6 blocks of its elastic buffer, about 1,048 blocks in
-all. Not all of that counts as skew, because the earliest lane also
+gather and extra registers, the pair held in its overhead monitor and, up
+to the capacity alarm, 2 x (``EB_DEPTH`` - 9) = 6 blocks of its elastic
+buffer, about 1,050 blocks in all. Not all of that counts as skew, because the earliest lane also
 stores the blocks that arrive while the latest lane's frame start travels
 from its pins to the first advance, and while the earliest lane's first
 freed word reaches back to its elastic buffer.
@@ -255,15 +263,18 @@ core cycle carries 1.47 blocks of a lane at 0.94118 ns and 1.25 blocks at
 Stage of the latest lane                                 Cycles
 ======================================================== ========
 input register, buffer write, synchronizer, buffer read  5
-overhead monitor                                         2
+overhead monitor, with the wait for the next pair         2 + 1 pair
 gather of the word and its write slot                    0 to 3
 frame-start register, release decided from it            1
 restart fetch, SRAM, read capture, look-ahead flag       3
 advance register                                         1
 ======================================================== ========
 
-That is about 15 cycles from the frame start at the pins to the first
-advance, 22 blocks at 0.94118 ns and 19 at 0.8 ns. In the trace the
+That was about 15 cycles from the frame start at the pins to the first
+advance, 22 blocks at 0.94118 ns and 19 at 0.8 ns, before the monitor
+held each pair for the next one (release 2.0.2). That wait adds one pair
+of the latest lane, two blocks, to the path, and the earliest lane holds
+the same pair more in its monitor, so the two cancel. In the trace the
 remaining 6 to 8 blocks went to the earliest lane's reaction: its unpack,
 the fetch of its next word in a read cycle, the write of the freed word in
 a write cycle and the two registers behind its ready signal to the elastic
@@ -293,6 +304,7 @@ Delay line             Core clock  Largest clean skew   Blocks
 before commit 4475e9b  0.94118 ns  650.8 to 652.0 ns    1,017.0 to 1,018.8
 from commit 4475e9b    0.94118 ns  651.4 to 652.6 ns    1,017.9 to 1,019.8
 from commit 4475e9b    0.8 ns      654.0 to 654.8 ns    1,022.0 to 1,023.3
+release 2.0.2          0.8 ns      654.8 ns             1,023.3
 ====================== =========== ==================== ====================
 
 The second row is release 1.2's figure. The last row comes from the same
@@ -301,13 +313,16 @@ which the search does not exercise (run record *Bench at any core
 period*). The path of about 15 cycles then takes some 2 ns less (15 x
 0.14118 ns = 2.1 ns), and each seed covers 1.4 to 3.4 ns more skew.
 
+The last row is release 2.0.2's, with the pair held in the monitor: 654.8
+ns at each of the twelve seeds.
+
 The two cycles gave one block at every seed, not three. Just beyond the
 covered skew the alarm comes a few cycles after the first advance, so the
 limit lies on the earliest lane's side, between its first advance and the
 first entry that its elastic buffer gives up. The block therefore covers
-the required 650 ns with a margin of 4.0 to 4.8 ns (6 to 8 blocks) at
-0.8 ns, and 1.4 to 2.6 ns (2 to 4 blocks) at 0.94118 ns, depending on the
-clock phases. The same search with the protection lanes ahead
+the required 650 ns with a margin of 4.8 ns (7 blocks) at 0.8 ns in
+release 2.0.2 (4.0 to 4.8 ns before it), and 1.4 to 2.6 ns (2 to 4
+blocks) at 0.94118 ns in release 1.2, depending on the clock phases. The same search with the protection lanes ahead
 (``+protection_early``) and the one on the delay line before commit
 4475e9b were run by hand at 0.94118 ns with the sweep's steps, and the
 first gave the same figures. The testbench holds the block to exactly
@@ -337,7 +352,15 @@ one group hold numbers more than one frame apart, one of them predicts a
 wrong number (after a sequence jump, for example). Both frame starts are
 cleared and the group is barred, as after a capacity alarm, until it
 stores a new frame start, so the other group can be released without it.
-The lane's next checked frame then reloads its prediction.
+The lane's next checked frame then reloads its prediction. When each
+group agrees inside but the two groups hold numbers more than one frame
+apart, the aligner cannot tell which group predicts the wrong number, and
+the two would wait for each other until a capacity alarm. The group that
+is not selected is then cleared and barred in the same way, as a
+misaligned group that is not selected leaves, and the selected group is
+released alone. Should the selected group's number be the wrong one, its
+next checked frame takes it out and both groups meet at a later frame
+start.
 
 *Lockstep.* While any group is joined, the aligner advances every lane in
 service by two blocks in each cycle in which every such lane holds the
@@ -375,8 +398,10 @@ not selected leaves. The same compare is made one pair ahead, on the
 look-ahead flags of the pair that the next advance reads, so a group
 leaves before the pair that carries the disputed frame start is read and
 no pair out of step follows that frame start. A lane that slips a block
-marks no frame start where its partner marks one, so it leaves service
-at its next frame start at the latest. A lane that slipped while out of service misses its expected
+has its overhead block 0 one or two blocks off its expected position and
+marks no frame start where its partner marks one, so it leaves service at its next
+frame start at the latest. A damaged overhead block 0 is marked by its
+position, so its group stays in service. A lane that slipped while out of service misses its expected
 overhead positions and keeps its group from being a candidate until it
 has locked again, so no group joins with its lanes out of step.
 
@@ -392,8 +417,11 @@ group. The alarmed group is no candidate until one of its lanes stores a
 new frame start, so it can take a second alarm before the other group is
 released.
 
-The Murphi models in ``model/`` check these rules. The findings and the
-decisions they forced are listed under `Model checking`_.
+The Murphi models in ``model/`` check these rules without sequence
+numbers per lane, slips or damaged overhead blocks, so the rules on
+numbers at a release or a join and the marking of frame starts are
+checked by the bench alone. The findings and the decisions the models
+forced are listed under `Model checking`_.
 
 Selector
 --------
@@ -604,16 +632,19 @@ more than the tree was short. The stage then writes each tree's latest
 pin at SS, by its placement estimate, against the 350 ps limit and the
 design's aim of 325 ps, and stops with FLW-0065 when core_clk or an rx
 tree is over the limit. The aim leaves the chip's top room to balance
-the block. On the release 2.0.1 layout the stage put 7, 5, 7 and 6
-buffers at the rx roots and 6 at hclk's, each tree's mean within 8.5 ps
-of the core tree's 333.8 ps, and read every latest pin over the aim
-(core_clk 341.6 ps, rx_clk2 345.3 ps) but under the limit. ``make
-clock-report`` on the routed layout gives the latest pins at SS as
-336.3 ps (core_clk), 331.6, 327.8, 343.6 and 334.5 ps (rx_clk0 to 3)
-and 335.7 ps (hclk), with core_clk spread over 44.8 ps and each rx tree
-over 9 ps or less (record run of release 2.0.1). The core tree's mean is
-17.7 ps later than release 2.0's 316.1 ps, where every pin was under the
-aim (core_clk 321.8 ps); the cause was not traced. The core tree
+the block. On the release 2.0.2 layout the stage put 7, 5, 6 and 4
+buffers at the rx roots and 5 at hclk's, each tree's mean within 7.6 ps
+of the core tree's 321.4 ps, and read the latest pins of core_clk
+(341.2 ps), rx_clk2 (330.5 ps) and rx_clk3 (332.9 ps) over the aim but
+under the limit. ``make clock-report`` on the routed layout gives the
+latest pins at SS as 333.5 ps (core_clk), 314.5, 315.5, 328.1 and
+328.1 ps (rx_clk0 to 3) and 316.9 ps (hclk), with core_clk spread over
+64.2 ps and each rx tree over 25.0 ps or less (record run of release
+2.0.2). The core tree's mean is 12.4 ps earlier than release 2.0.1's
+333.8 ps and 5.3 ps later than release 2.0's 316.1 ps, where every pin
+was under the aim (core_clk 321.8 ps); rx_clk3's spread of 24.2 ps
+against 9.6 ps or less on the other rx trees and core_clk's 64.2 ps
+against release 2.0.1's 44.8 ps were not traced. The core tree
 still clocks its ungated registers as late as the gated ones; hanging the
 clock gates higher in it has not been tried.
 
@@ -670,10 +701,10 @@ an edge over 50 ps at SS, by the stage's own estimate, is moved to the next
 stronger buffer. ``make clock-slew`` measures the slew at every tree pin of
 the routed layout, in both modes at SS, TT and FF, and fails on any pin over
 the limit. Sign-off's own clock check holds the register clock pins to
-60 ps at TT. On the release 2.0.1 layout the worst tree pin is 50.9 ps at
-SS, at the input of the buffer beside the rx_clk2 port, which the port's
-driver sets; the worst register clock pin is 45.5 ps at SS and sign-off
-reads 32.0 ps at the registers at TT. The slew loop moved two buffers in
+60 ps at TT. On the release 2.0.2 layout the worst tree pin is 51.0 ps at
+SS, at the input of the buffer beside the rx_clk1 port, which the port's
+driver sets; the worst register clock pin is 47.7 ps at SS and sign-off
+reads 33.3 ps at the registers at TT. The slew loop upsized one buffer in
 that build.
 
 The leaves of the trees are BUFx4f, the weakest buffer that the slew loop
@@ -930,9 +961,10 @@ difference. ``EB_DEPTH`` is 12 although the count alone would call for 6,
 because the capacity alarm needs the entries (see the elastic buffer
 above). Release 2.0 holds 68,627 placed cells (58,417 synthesized) with
 2,160 hold cells; the netlist synthesized for 0.8 ns and without the tied
-complex gates is 471 cells larger than release 1.1's. Release 2.0.1 holds
-70,566 (58,492 synthesized) with 3,257 hold cells, its placement and hold
-repair making most of the difference. The run records in runs/ give the
+complex gates is 471 cells larger than release 1.1's. Release 2.0.2 holds
+70,307 (59,845 synthesized) with 2,121 hold cells, and release 2.0.1 held
+70,566 (58,492) with 3,257, placement and hold repair making most of the
+difference. The run records in runs/ give the
 counts of each run.
 
 Power
@@ -981,10 +1013,13 @@ in the registers' data and outputs, 2.7 mW in logic from synthesis,
 cells and 0.18 mW in the port buffers (``make census``). The twelve SRAMs
 draw 42.3 mW by their Liberty, against 36.3 mW at 0.94118 ns. The 1,601
 SLVT cells leak 16.4 uW of the cells' 36.7 uW at TT (run record *Speed
-push to 0.8 ns*). On release 2.0.1's layout the cells draw 30.7 mW:
-13.5 mW in the register clock pins, 7.9 mW in the clock network, 3.0 mW
-in the registers' data and outputs, 2.8 mW in logic from synthesis and
-0.36 mW in the 3,257 hold cells (``make census`` on the record build).
+push to 0.8 ns*). On release 2.0.2's layout the cells draw 32.0 mW:
+14.3 mW in the register clock pins, 8.1 mW in the clock network, 3.3 mW
+in the registers' data and outputs, 2.8 mW in logic from synthesis, 3.0
+mW in setup, slew and scan enable repair and 0.31 mW in the 2,121 hold
+cells (``make census`` on the record build). The monitors' held pairs
+are on the free clock; the census estimates that gating the monitors'
+registers would save about 1.4 mW, which was not tried.
 
 RTL freeze
 ----------
@@ -1034,8 +1069,10 @@ gates barred that synthesis would give tied inputs, the netlist has
 For release 2.0.1, commits 1cf3f8a, d207bee and 3bc4154 change the
 overhead monitor, the aligner, the selector and the top, for four faults
 that bench cases showed at the ports (run record *Design fixes after
-release 2.0*). The netlist has 58,492 cells (10,354.8 um2) in the
-floorplan and fills 48.9% of the L.
+release 2.0*). For release 2.0.2, commits 727ac2e and d838266 change the
+overhead monitor and the aligner for two more (run record *Design fixes
+after release 2.0.1*). The netlist has 59,845 cells (10,607.4 um2) in the
+floorplan and fills 49.4% of the L.
 
 The floorplan draws this box and notch as fixed numbers and does not derive
 them from the netlist, so a later netlist, an ECO's included, cannot move
@@ -1099,7 +1136,10 @@ workload           four lanes at line rate with ppm offsets, skew inside each gr
 capacity           every rx clock at the core period, frame starts in all four word
                    slots; prints ``FIGURE lane_blocks_per_cycle``; a lane number more
                    than one frame off at the first release; a damaged overhead block 0
-                   on a standby lane; both protection lanes slipping together
+                   (sync header, type, index) on a lane of either group, which must
+                   cost no pause, no restart and no switch, with a hold-off of 20
+                   ticks on the selected group; both protection lanes slipping
+                   together in the frame of a damaged block 0 on working
 switching          manual, forced and lockout commands, hold-off, wait-to-restore,
                    signal degrade, fail of the selected and the standby group, a
                    forced switch and a working fail inside the joining window
@@ -1118,7 +1158,10 @@ slip               a lane that slips a block leaves service and rejoins at a com
                    CRC error on lane 1 alone is counted, sets ``INT_STATUS[4]`` and
                    changes nothing else; a block-lock drop with a relock one block off
                    never joins out of step
-alarm              a release with one group beyond the covered skew
+alarm              a release with one group beyond the covered skew; working alone with
+                   O code 7 in lane 0's overhead block 0, which must cost no pause;
+                   both groups released with numbers 2 to 1,001 frames apart, which
+                   must release the selected group alone with no alarm
 release_alarm      an alarm that meets a release before the first advance; the output
                    starts at the frame start of the group that stays; both groups
                    released together under a forced switch; a joining lane with
