@@ -498,6 +498,26 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (release 2.0.1)
+   * - 49
+     - routed, GDS; first mend of release 2.0.1's two faults (727ac2e)
+     - 12
+     - 31.3
+     - 0
+     - 6.7
+     - 0
+     - 0
+     - 47,057
+     - design_fixes_2.rst
+   * - 50
+     - sign-off, make signoff SIGNOFF_FLAGS=--record (d838266, release 2.0.2): SIGNOFF PASS, exit 0, 136.6 min
+     - 12
+     - 11.6
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (release 2.0.2)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with
@@ -519,4 +539,6 @@ run 36 was also read by sign-off's slack check, and runs 40 to 42 are
 sign-off's whole runs. Run 38 was built in a separate checkout on 4 threads.
 Runs 43 to 47 read setup and hold from the ECO stage's report in the
 same way; each is a whole ``make gds`` of the working checkout on 4
-threads.
+threads. So does run 49, whose layout sign-off's slack check read at
++31.3 ps of setup and +5.9 ps of hold. Run 50's hold is sign-off's worst
+over both modes (+6.1 ps in shift mode at FF, +6.4 ps in functional mode).
