@@ -1132,7 +1132,8 @@ workload           four lanes at line rate with ppm offsets, skew inside each gr
                    sustained traffic and the output rate; one configuration bundle
                    with a new command and a new degrade setting; both groups degraded
                    and released together; each reset alone in mid-traffic with an
-                   access in the first cycle after
+                   access in the first cycle after, the core reset clearing a header
+                   error count on every lane
 capacity           every rx clock at the core period, frame starts in all four word
                    slots; prints ``FIGURE lane_blocks_per_cycle``; a lane number more
                    than one frame off at the first release; a damaged overhead block 0
@@ -1145,7 +1146,8 @@ switching          manual, forced and lockout commands, hold-off, wait-to-restor
                    forced switch and a working fail inside the joining window
 errors             header errors, a CRC error on the numbered frame, a sequence jump,
                    group and PHY mismatches, every counter over AHB; a selected lane
-                   that drops a block before a frame start
+                   that drops a block before a frame start; a core reset that clears
+                   every count
 registers          the register map, ERROR responses, interrupt, a write and a read in
                    the first cycle after ``hresetn``
 reset_lengths      every reset at its minimum length, alone and together, in each

@@ -17,8 +17,8 @@ position of index 0 held a good overhead block. One line error in that
 block (sync header 00 or 11, type 0x4A, O code 7, another index) then
 marked no frame start on that lane while its partner marked one, and the
 aligner's compare of frame-start flags took the group out as for a slip:
-working running alone stopped for a frame (130,966 core cycles at
-0.8 ns), and a selected group switched after the hold-off. A line error
+working running alone stopped until its next frame start, and a selected
+group switched after the hold-off. A line error
 is ordinary input and must cost at most a count.
 
 A lane that has slipped has its overhead block 0 a block or two off its
@@ -31,8 +31,9 @@ the elastic buffer now waits in ``held_data`` until the next pair is
 read, and the check stage takes the held pair with the new one beside
 it. Each read still puts out one pair two cycles later, so the delay
 line's count of entries in flight holds. The hold adds one pair to every
-lane's path and one pair of storage to a waiting lane, so the skew
-covered moved by less than the search's 100 ps step (below). The first
+lane's path and one pair of storage to a waiting lane, so the two nearly
+cancel: the skew search gives 654.8 ns at every seed, where release 2.0.1
+gave 654.0 to 654.8 ns (below). The first
 version of the mend (commit 727ac2e) looked one block either way; in a
 trial of the errors run with two blocks dropped it let the frame start
 pass with dmx0 two blocks off dmx1, so commit d838266 widens the window
@@ -60,19 +61,24 @@ Bench cases
 
 Each case prints ``BENCH FAIL`` on the release 2.0.1 RTL (a clone of
 fc1552c with the new bench and model, run with
-``+verilator+error+limit+100000`` so that every check reports).
+``+verilator+error+limit+100000`` so that every check reports). The
+capacity run's frame 5 and frame 6 cases were also run alone there, each
+with the cases of the frames before it taken out of a scratch copy of the
+bench (not committed), and the table gives those runs' lines.
 
 ============= ================================================= ==================================================
 Run           Case                                              First BENCH FAIL on the release 2.0.1 RTL
 ============= ================================================= ==================================================
 capacity      overhead block 0 with sync header 11 on lane 0    output paused for 800 cycles with no fault
               and 00 on lane 3, both groups running             injected; output paused 2482 cycles, allowed 4
-capacity      type 0x4A on lane 1, selected, hold-off 20 ticks  damaged block 0 on lane 1: SWITCHES 2 to 3, 1
-              of 4 cycles                                       changes at the output
-capacity      index 5 on lane 0 while both protection lanes     protection slipped, index 5 on lane 0: output
-              slip together                                     restarted 1 times
-alarm         O code 7 on lane 0, working alone                 damaged block 0 on lane 0, working alone:
-                                                                output paused 3358 cycles, allowed 4
+capacity      type 0x4A on lane 1, selected, hold-off 20 ticks  damaged block 0 on lane 1: output paused 82
+              of 4 cycles                                       cycles, allowed 4; SWITCHES 2 to 3, 1 changes at
+                                                                the output
+capacity      index 5 on lane 0 while both protection lanes     output paused for 800 cycles with no fault
+              slip together, under a lockout                    injected; protection slipped, frame start:
+                                                                joined 10, expected 01
+alarm         O code 7 on lane 0, working alone                 output paused for 800 cycles with no fault
+                                                                injected; output paused 3358 cycles, allowed 4
 alarm         frame 4 of lanes 0 and 1 at its number plus 2 to  register 0x050 reads 0x00020000, expected
               1,001, local fault on lane 2 cleared 1 us after   0x00010000; register 0x024 reads 0x0000001a
               it, release at frame 5
@@ -80,22 +86,31 @@ alarm         frame 4 of lanes 0 and 1 at its number plus 2 to  register 0x050 r
 
 The last line is from the same clone with only the monitor mended, at
 seeds 10 and 32, where the first cases pass and the alarm run fails on
-its release at frame 5 alone. In the capacity run each damaged frame is
-watched for the longest output pause (at most 4 cycles; 0 on the mended
-RTL), restarts and switches; the slip in frame 6 must still take
+its release at frame 5 alone. Each damaged frame is watched from 1 us
+before the earliest lane's frame start to 2 us after the latest's for the
+longest output pause (at most 4 cycles; 0 in the capacity run and 2 in
+the alarm run on the mended RTL, where a pair comes every 1.6 cycles),
+restarts and switches, so the pauses on the release 2.0.1 RTL are cut at
+the watch's end; the slip in frame 6 must still take
 protection out. The alarm run first moves both working lanes 600 ns back
 together, so that every lane lies within 100 ns, and must then see one
 group released at frame 5, the selected one, with ALARMS unchanged and
 ``INT_STATUS[3]`` clear. Its simulated time grows from 136.6 to 449.4 us;
 the capacity run's frames 4 to 6 lay inside its time already.
 
-The mutant draw on the first mended RTL left mutant 5 (the error
-counters not cleared by the core reset) surviving, which the
-reset_lengths run had caught on release 2.0.1; why it no longer does was
-not traced. The workload run now puts a header error on lane 2 before
-its mid-traffic core reset, and with the mutation made by hand in a copy
-of the RTL it fails ``core reset: counter 0x080 of lane 2 is 1``
-(commit 7ea6dac).
+The mutant draw on the first mended RTL left mutant 5 (a lane
+counter's clear, whose condition comes from the core reset
+synchronizer, stuck) surviving, which the reset_lengths run had caught
+on release 2.0.1; why it no longer does was not traced. Three bench
+changes followed, each seen to fail on a mutation made by hand in a copy
+of the RTL: a header error on lane 2 before the workload run's
+mid-traffic core reset (commit 7ea6dac; ``core reset: counter 0x080 of
+lane 2 is 1`` with no counter cleared), then on every lane (61d9a17;
+``counter 0x080 of lane 1 is 1`` with lane 1's header counter alone not
+cleared), and a core reset at the end of the errors run after which
+every lane counter must read zero (b7db47a; ``core reset after the
+errors: counter 0x080 of lane 1 is 1``). Sign-off's mutant check still
+leaves mutant 5 surviving on each of those commits (below).
 
 On the RTL of d838266 every run of the list and the extra bench passes
 at 0.8 ns. ``make -C tb covered-sweep`` gives 654.8 ns at each of the
