@@ -190,8 +190,12 @@ The commits after d838266 change the bench twice, for mutant 5 (below):
 the workload run's header errors before its core reset go to every lane
 (61d9a17), and the errors run ends with a core reset (b7db47a). ``make
 signoff-bench`` (sign-off's lock, design, bench, coverage and mutant
-checks) passed on b7db47a, and ``.ci/run`` passed on the record commit;
-the netlist runs of sign-off were not run again with those two cases.
+checks) passed on b7db47a, ``.ci/run`` passed on the record commit, and
+``signoff run --only gatesim`` in the record's clone with b7db47a's bench
+on the record's netlists passed (24 of 24 items, 5,247 s), with the
+workload and errors runs ending ``BENCH PASS`` at every start. A plain
+``make signoff`` with the record compared was not run on the later
+commits.
 
 What was not done or not met
 ----------------------------
