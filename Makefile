@@ -25,7 +25,7 @@ SIGNOFF_CONFIG = signoff/tuff_fps.toml
 # moves the recorded figures, or --release for the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: all synth equivalence bench signoff-bench signoff-early signoff bench-negative ci
+.PHONY: all synth equivalence bench far-release signoff-bench signoff-early signoff bench-negative ci
 
 all: synth place
 
@@ -67,6 +67,10 @@ signoff: gds eco
 	md5sum $(FLOW_DIR)/final.def; \
 	exit $$status
 
+# The far-apart releases outside the sign-off list
+far-release:
+	$(MAKE) -C tb far-release
+
 # The bench's own refusals: a missing or foreign core period, a skew search
 # run that fails without an alarm, a read latency over its bound, and the
 # release_alarm skew under its boundary
@@ -74,6 +78,6 @@ bench-negative:
 	$(MAKE) -C tb period-negative covered-sweep-negative latency latency-negative release-boundary release-boundary-negative
 
 # What every landing must pass
-ci: signoff-bench formal mutant-proofs mutant-proofs-negative synth floorplan-negative place \
+ci: signoff-bench far-release formal mutant-proofs mutant-proofs-negative synth floorplan-negative place \
     check-flow check-flow-negative check-floorplan check-floorplan-negative equivalence-placed signoff-early \
     bench-negative clock-slew-limit clock-slew-limit-negative tied-inputs tied-inputs-negative
