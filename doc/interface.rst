@@ -150,7 +150,9 @@ while it is joined.
   of them predicts a wrong number, so that group waits for its next frame
   start and the other group can start without it. When each group agrees
   inside but the two groups lie further apart, the selected group starts
-  alone and the other waits for its next frame start.
+  alone and the other waits for its next frame start. This is decided
+  once all four lanes hold their frame start, so the selected group
+  starts at the latest lane's.
 * A group that becomes eligible while the other runs joins at the next
   frame start of the running group. The running group's output may pause
   (``dmxM_valid`` low) for up to the skew between the groups, and never

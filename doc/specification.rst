@@ -355,10 +355,13 @@ stores a new frame start, so the other group can be released without it.
 The lane's next checked frame then reloads its prediction. When each
 group agrees inside but the two groups hold numbers more than one frame
 apart, the aligner cannot tell which group predicts the wrong number, and
-the two would wait for each other until a capacity alarm. The group that
-is not selected is then cleared and barred in the same way, as a
-misaligned group that is not selected leaves, and the selected group is
-released alone. Should the selected group's number be the wrong one, its
+the two would wait for each other until a capacity alarm. Once all four
+lanes hold their frame start, so that each group is seen to agree inside,
+the group that is not selected is cleared and barred in the same way, as
+a misaligned group that is not selected leaves, and the selected group is
+released alone. Both lanes of the barred group are cleared together, so
+no frame start of the cleared frame can end the bar before the group's
+next one. Should the selected group's number be the wrong one, its
 next checked frame takes it out and both groups meet at a later frame
 start.
 
@@ -1162,8 +1165,9 @@ slip               a lane that slips a block leaves service and rejoins at a com
                    never joins out of step
 alarm              a release with one group beyond the covered skew; working alone with
                    O code 7 in lane 0's overhead block 0, which must cost no pause;
-                   both groups released with numbers 2 to 1,001 frames apart, which
-                   must release the selected group alone with no alarm
+                   both groups released with numbers 2 to 1,001 frames apart, the
+                   frame start reaching lane 2, then lanes 1 and 0, and lane 3 last,
+                   which must release the selected group alone with no alarm
 release_alarm      an alarm that meets a release before the first advance; the output
                    starts at the frame start of the group that stays; both groups
                    released together under a forced switch; a joining lane with
@@ -1179,6 +1183,11 @@ late_working       lane 3 alone waits 651 ns for the release, and both fields of
 multiframe_lock    multiframe lock on the second OMF change, 16 frames after the first,
                    and none on a change 16 frame starts after the lane's first frame
                    start; lanes 1 and 3 alone at the core period, so nothing is released
+far_release        both groups released with numbers 2 to 1,001 frames apart and a lane
+                   of the group that is not selected storing its frame start last: (A)
+                   protection selected with working out on a local fault, (B) working
+                   selected under a lockout; the selected group alone with no alarm,
+                   and both groups together at the next frame start
 ================== ==================================================================
 
 The switching, registers and reset_lengths runs carry the Freeze cases
@@ -1214,7 +1223,9 @@ would take hours a start at gate level. Lane 1 skips one rx edge between
 its two changes, so that they lie an odd number of core cycles apart. ``make -C tb bench`` runs the twelve and the
 extra two. The longer ``make -C tb multiframe`` (2 ms of traffic, four
 lanes at line rate) also holds the lock into the next multiframe and loses
-it on an OMF change out of turn. It stays out of both lists.
+it on an OMF change out of turn. It stays out of both lists, and so does
+far_release, whose two arrangements ``make far-release`` runs at seeds 10
+and 32 in ``make ci``; the alarm run has the third.
 
 The multiframe_lock run alone catches one mutant of the sign-off draw,
 lane 1's monitor with its OMF change flag read inverted. That monitor
