@@ -518,6 +518,26 @@ the L outline's. A run's record is the .rst file named in its row.
      - 0
      - 47,057
      - signoff.rst (release 2.0.2)
+   * - 51
+     - routed, GDS; far-apart groups decided on all four lanes (d06808a)
+     - 12
+     - 38.5
+     - 0
+     - 7.0
+     - 0
+     - 0
+     - 47,057
+     - design_fixes_3.rst
+   * - 52
+     - sign-off, make signoff SIGNOFF_FLAGS=--record (e1b32e4, release 2.0.3): SIGNOFF PASS, exit 0, 142.5 min
+     - 12
+     - 38.5
+     - 0
+     - 7.0
+     - 0
+     - 0
+     - 47,057
+     - signoff.rst (release 2.0.3)
 
 Run 1 timed the placed design with ideal clocks and an estimated global
 route. Runs 2 and 4 read their slack from the routed database with
@@ -542,3 +562,8 @@ same way; each is a whole ``make gds`` of the working checkout on 4
 threads. So does run 49, whose layout sign-off's slack check read at
 +31.3 ps of setup and +5.9 ps of hold. Run 50's hold is sign-off's worst
 over both modes (+6.1 ps in shift mode at FF, +6.4 ps in functional mode).
+Run 51 reads setup and hold from the ECO stage's report in the same way
+as runs 43 to 49, a whole ``make gds`` of the working checkout on 4
+threads; its final DEF is run 52's byte for byte. Run 52's hold is
+sign-off's worst over both modes (+7.0 ps in functional mode at FF, +8.5
+ps in shift mode).
