@@ -287,8 +287,8 @@ pitch in both layers over the whole L. Signals use M1 to M7 only, so the
 top can route over the block on M8 and M9 only where it extends the
 block's own straps. The static IR drop inside the block, fed at its M9
 pins with the SRAMs at their own Liberty power and the logic at the
-workload's activity, is 1.39% (9.7 mV) per rail at 1.25 GHz (record
-run of release 2.0.2, commit d838266), and was 1.02% (7.1 mV) in release
+workload's activity, is 1.36% (9.5 mV) per rail at 1.25 GHz (record
+run of release 2.0.3, commit e1b32e4), and was 1.02% (7.1 mV) in release
 1.1. The specification allows 3% per rail in all, so the top's grid may
 drop at most 1.6% up to the block's M9 pins. Release 1.0 read
 1.70%, with the SRAMs counted twice (below).
@@ -300,8 +300,8 @@ The twelve SRAMs (eight 256x128 and four 256x32, three in each lane's
 delay line) have no power data of their own beyond the kit's typical
 view. Sign-off counts each one at its Liberty's figure for the workload,
 42.3 mW in all at 1.25 GHz (36.3 mW at 1.0625 GHz), nearly all of it
-internal power. Of the 74.4 mW that release 2.0.2 draws on the workload
-(record run, commit d838266), the cells draw 32.0 mW; release 1.1 drew
+internal power. Of the 74.3 mW that release 2.0.3 draws on the workload
+(record run, commit e1b32e4), the cells draw 32.0 mW; release 1.1 drew
 62.8 mW, 26.5 mW of it in the cells. The SRAM figure is an estimate, since the view is
 typical only, and the IR drop above is taken at that power.
 
@@ -315,12 +315,13 @@ Clocks and port budgets
 
 The six clock trees are built to one insertion target, so the registers
 of every domain see their clock at about the same delay from its pin. In
-release 2.0.2 the latest pins at SS are 314.5 to 333.5 ps (core_clk's the
-latest, under the 350 ps limit but, with rx_clk2's and rx_clk3's 328.1
-ps, over the 325 ps that the block aims at), with 64.2 ps of skew in
-core_clk, whose twelve SRAMs are clocked ahead of the registers, and 25.0
-ps or less in each rx tree (record run of release 2.0.2, ``make
-clock-report``). Release 2.0.1's reached 343.6 ps, release 2.0's 321.8 ps
+release 2.0.3 the latest pins at SS are 323.3 to 338.8 ps (rx_clk0's the
+latest, under the 350 ps limit but, with core_clk's 336.4 ps, rx_clk1's
+335.6 ps, rx_clk3's 333.5 ps and hclk's 327.2 ps, over the 325 ps that
+the block aims at), with 46.5 ps of skew in core_clk, whose twelve SRAMs
+are clocked ahead of the registers, and 24.6 ps or less in each rx tree
+(record run of release 2.0.3, ``make clock-report``). Release 2.0.2's
+reached 333.5 ps, release 2.0.1's 343.6 ps, release 2.0's 321.8 ps
 and release 1.1's 336.4 ps. The timing models carry
 the clock tree delay of each clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and the top balances its own clock tree to the

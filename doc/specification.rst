@@ -305,6 +305,7 @@ before commit 4475e9b  0.94118 ns  650.8 to 652.0 ns    1,017.0 to 1,018.8
 from commit 4475e9b    0.94118 ns  651.4 to 652.6 ns    1,017.9 to 1,019.8
 from commit 4475e9b    0.8 ns      654.0 to 654.8 ns    1,022.0 to 1,023.3
 release 2.0.2          0.8 ns      654.8 ns             1,023.3
+release 2.0.3          0.8 ns      654.8 ns             1,023.3
 ====================== =========== ==================== ====================
 
 The second row is release 1.2's figure. The last row comes from the same
@@ -313,15 +314,15 @@ which the search does not exercise (run record *Bench at any core
 period*). The path of about 15 cycles then takes some 2 ns less (15 x
 0.14118 ns = 2.1 ns), and each seed covers 1.4 to 3.4 ns more skew.
 
-The last row is release 2.0.2's, with the pair held in the monitor: 654.8
-ns at each of the twelve seeds.
+The last two rows are releases 2.0.2's and 2.0.3's, with the pair held in
+the monitor: 654.8 ns at each of the twelve seeds.
 
 The two cycles gave one block at every seed, not three. Just beyond the
 covered skew the alarm comes a few cycles after the first advance, so the
 limit lies on the earliest lane's side, between its first advance and the
 first entry that its elastic buffer gives up. The block therefore covers
 the required 650 ns with a margin of 4.8 ns (7 blocks) at 0.8 ns in
-release 2.0.2 (4.0 to 4.8 ns before it), and 1.4 to 2.6 ns (2 to 4
+releases 2.0.2 and 2.0.3 (4.0 to 4.8 ns before them), and 1.4 to 2.6 ns (2 to 4
 blocks) at 0.94118 ns in release 1.2, depending on the clock phases. The same search with the protection lanes ahead
 (``+protection_early``) and the one on the delay line before commit
 4475e9b were run by hand at 0.94118 ns with the sweep's steps, and the
@@ -635,19 +636,19 @@ more than the tree was short. The stage then writes each tree's latest
 pin at SS, by its placement estimate, against the 350 ps limit and the
 design's aim of 325 ps, and stops with FLW-0065 when core_clk or an rx
 tree is over the limit. The aim leaves the chip's top room to balance
-the block. On the release 2.0.2 layout the stage put 7, 5, 6 and 4
-buffers at the rx roots and 5 at hclk's, each tree's mean within 7.6 ps
-of the core tree's 321.4 ps, and read the latest pins of core_clk
-(341.2 ps), rx_clk2 (330.5 ps) and rx_clk3 (332.9 ps) over the aim but
-under the limit. ``make clock-report`` on the routed layout gives the
-latest pins at SS as 333.5 ps (core_clk), 314.5, 315.5, 328.1 and
-328.1 ps (rx_clk0 to 3) and 316.9 ps (hclk), with core_clk spread over
-64.2 ps and each rx tree over 25.0 ps or less (record run of release
-2.0.2). The core tree's mean is 12.4 ps earlier than release 2.0.1's
-333.8 ps and 5.3 ps later than release 2.0's 316.1 ps, where every pin
-was under the aim (core_clk 321.8 ps); rx_clk3's spread of 24.2 ps
-against 9.6 ps or less on the other rx trees and core_clk's 64.2 ps
-against release 2.0.1's 44.8 ps were not traced. The core tree
+the block. On the release 2.0.3 layout the stage put 8, 6, 5 and 6
+buffers at the rx roots and 4 at hclk's, each tree's mean within 8.7 ps
+of the core tree's 330.3 ps, and read the latest pins of core_clk
+(346.0 ps) and of every rx tree (341.5, 332.5, 325.2 and 337.3 ps) over
+the aim but under the limit. ``make clock-report`` on the routed layout
+gives the latest pins at SS as 336.4 ps (core_clk), 338.8, 335.6, 323.3
+and 333.5 ps (rx_clk0 to 3) and 327.2 ps (hclk), with core_clk spread
+over 46.5 ps and each rx tree over 24.6 ps or less (record run of
+release 2.0.3). The core tree's mean is 8.9 ps later than release
+2.0.2's 321.4 ps and 3.5 ps earlier than release 2.0.1's 333.8 ps;
+release 2.0's was 316.1 ps, where every pin was under the aim (core_clk
+321.8 ps). rx_clk0's spread of 24.8 ps at the stage, against 6.3 ps or
+less on the other rx trees, was not traced. The core tree
 still clocks its ungated registers as late as the gated ones; hanging the
 clock gates higher in it has not been tried.
 
@@ -704,10 +705,10 @@ an edge over 50 ps at SS, by the stage's own estimate, is moved to the next
 stronger buffer. ``make clock-slew`` measures the slew at every tree pin of
 the routed layout, in both modes at SS, TT and FF, and fails on any pin over
 the limit. Sign-off's own clock check holds the register clock pins to
-60 ps at TT. On the release 2.0.2 layout the worst tree pin is 51.0 ps at
-SS, at the input of the buffer beside the rx_clk1 port, which the port's
-driver sets; the worst register clock pin is 47.7 ps at SS and sign-off
-reads 33.3 ps at the registers at TT. The slew loop upsized one buffer in
+60 ps at TT. On the release 2.0.3 layout the worst tree pin is 51.0 ps at
+SS, at the inputs of the buffers beside the rx_clk1 and rx_clk2 ports,
+which the ports' drivers set; the worst register clock pin is 48.6 ps at
+SS and sign-off reads 33.7 ps at the registers at TT. The slew loop upsized one buffer in
 that build.
 
 The leaves of the trees are BUFx4f, the weakest buffer that the slew loop
@@ -964,10 +965,10 @@ difference. ``EB_DEPTH`` is 12 although the count alone would call for 6,
 because the capacity alarm needs the entries (see the elastic buffer
 above). Release 2.0 holds 68,627 placed cells (58,417 synthesized) with
 2,160 hold cells; the netlist synthesized for 0.8 ns and without the tied
-complex gates is 471 cells larger than release 1.1's. Release 2.0.2 holds
-70,307 (59,845 synthesized) with 2,121 hold cells, and release 2.0.1 held
-70,566 (58,492) with 3,257, placement and hold repair making most of the
-difference. The run records in runs/ give the
+complex gates is 471 cells larger than release 1.1's. Release 2.0.3 holds
+71,044 (59,535 synthesized) with 3,329 hold cells, release 2.0.2 held
+70,307 (59,845) with 2,121 and release 2.0.1 70,566 (58,492) with 3,257,
+placement and hold repair making most of the difference. The run records in runs/ give the
 counts of each run.
 
 Power
@@ -1016,10 +1017,10 @@ in the registers' data and outputs, 2.7 mW in logic from synthesis,
 cells and 0.18 mW in the port buffers (``make census``). The twelve SRAMs
 draw 42.3 mW by their Liberty, against 36.3 mW at 0.94118 ns. The 1,601
 SLVT cells leak 16.4 uW of the cells' 36.7 uW at TT (run record *Speed
-push to 0.8 ns*). On release 2.0.2's layout the cells draw 32.0 mW:
-14.3 mW in the register clock pins, 8.1 mW in the clock network, 3.3 mW
+push to 0.8 ns*). On release 2.0.3's layout the cells draw 32.0 mW:
+14.3 mW in the register clock pins, 8.0 mW in the clock network, 3.3 mW
 in the registers' data and outputs, 2.8 mW in logic from synthesis, 3.0
-mW in setup, slew and scan enable repair and 0.31 mW in the 2,121 hold
+mW in setup, slew and scan enable repair and 0.35 mW in the 3,329 hold
 cells (``make census`` on the record build). The monitors' held pairs
 are on the free clock; the census estimates that gating the monitors'
 registers would save about 1.4 mW, which was not tried.
@@ -1074,8 +1075,10 @@ overhead monitor, the aligner, the selector and the top, for four faults
 that bench cases showed at the ports (run record *Design fixes after
 release 2.0*). For release 2.0.2, commits 727ac2e and d838266 change the
 overhead monitor and the aligner for two more (run record *Design fixes
-after release 2.0.1*). The netlist has 59,845 cells (10,607.4 um2) in the
-floorplan and fills 49.4% of the L.
+after release 2.0.1*), and for release 2.0.3 commit d06808a changes the
+aligner for one more (run record *Design fixes after release 2.0.2*).
+The netlist has 59,535 cells (10,594.7 um2) in the floorplan and fills
+49.4% of the L.
 
 The floorplan draws this box and notch as fixed numbers and does not derive
 them from the netlist, so a later netlist, an ECO's included, cannot move
